@@ -219,12 +219,27 @@ $(BUILD)/%/global_route.odb: $(BUILD)/%/stamps/global_route
 	@$(call run_backend,$(firstword $(global_route_script_$*)),global_route)
 	@grep -E '^(worst slack|tns)|Total' $(@D)/logs/global_route.log
 
-$(BUILD)/%/stamps/route: FORCE $(BUILD)/%/global_route.odb flow/detail_route.tcl $(COMMON_TCL)
+route_script_lme_tile := flow/detail_route.tcl
+route_script_lme_engine := flow/lme_engine/detail_route.tcl
+
+$(BUILD)/%/stamps/route: FORCE $(BUILD)/%/global_route.odb $$(route_script_$$*) $(COMMON_TCL)
 	@$(backend_stamp)
 
 $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route
-	@$(call run_backend,flow/detail_route.tcl,route,$(route_threads_$*))
+	@$(call run_backend,$(route_script_$*),route,$(route_threads_$*))
 	@grep -E 'Number of violations|antenna' $(@D)/logs/route.log | tail -n 3
+
+# The engine's timing ECO on its routed database: a repair at the stored
+# guides' parasitics, a route of the touched nets alone, then fill. It routes
+# in detail, so it takes the detailed route's threads. The tile goes from its
+# route to fill.
+$(BUILD)/%/stamps/eco: FORCE $(BUILD)/%/route.odb flow/lme_engine/eco.tcl flow/lme_engine/scan_enable.tcl \
+    $$($$*_sdc) $$($$*_views) $(COMMON_TCL)
+	@$(backend_stamp)
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco
+	@$(call run_backend,flow/lme_engine/eco.tcl,eco,$(route_threads_$*))
+	@grep -E '^(eco:|worst slack|tns)|Number of violations' $(@D)/logs/eco.log | tail -n 12
 
 $(BUILD)/%/stamps/fill: FORCE $(BUILD)/%/route.odb flow/fill.tcl $(COMMON_TCL)
 	@$(backend_stamp)
@@ -232,7 +247,10 @@ $(BUILD)/%/stamps/fill: FORCE $(BUILD)/%/route.odb flow/fill.tcl $(COMMON_TCL)
 $(BUILD)/%/fill.odb: $(BUILD)/%/stamps/fill
 	@$(call run_backend,flow/fill.tcl,fill)
 
-$(BUILD)/%/stamps/final: FORCE $(BUILD)/%/fill.odb $$(final_script_$$*) $$($$*_sdc) $$($$*_views) $(COMMON_TCL)
+final_input_lme_tile := fill.odb
+final_input_lme_engine := eco.odb
+
+$(BUILD)/%/stamps/final: FORCE $(BUILD)/%/$$(final_input_$$*) $$(final_script_$$*) $$($$*_sdc) $$($$*_views) $(COMMON_TCL)
 	@$(backend_stamp)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final
@@ -436,7 +454,7 @@ tile-final: $(BUILD)/lme_tile/final.odb
 tile-gds: $(BUILD)/lme_tile/final.gds
 
 .PHONY: engine-synth engine-floorplan engine-floorplan-check engine-place engine-check engine-cts engine-global-route \
-  engine-route engine-final engine-gds engine-views
+  engine-route engine-eco engine-final engine-gds engine-views
 engine-synth: $(BUILD)/lme_engine/synth.v
 engine-floorplan: $(BUILD)/lme_engine/pdn.odb
 engine-floorplan-check: $(BUILD)/lme_engine/reports/floorplan_check.txt
@@ -445,6 +463,7 @@ engine-check: $(BUILD)/lme_engine/reports/checks.txt
 engine-cts: $(BUILD)/lme_engine/repair.odb
 engine-global-route: $(BUILD)/lme_engine/global_route.odb
 engine-route: $(BUILD)/lme_engine/route.odb
+engine-eco: $(BUILD)/lme_engine/eco.odb
 engine-final: $(BUILD)/lme_engine/final.odb
 engine-gds: $(BUILD)/lme_engine/final.gds
 engine-views: $(engine_views)
