@@ -229,11 +229,14 @@ $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route
 	@$(call run_backend,$(route_script_$*),route,$(route_threads_$*))
 	@grep -E 'Number of violations|antenna' $(@D)/logs/route.log | tail -n 3
 
-# The engine's timing ECO on its routed database: a repair at the stored
-# guides' parasitics, a route of the touched nets alone, then fill. It routes
-# in detail, so it takes the detailed route's threads. The tile goes from its
-# route to fill.
-$(BUILD)/%/stamps/eco: FORCE $(BUILD)/%/route.odb flow/lme_engine/eco.tcl flow/lme_engine/scan_enable.tcl \
+# The engine's timing ECO on its routed database (make engine-eco): a repair
+# at the extracted parasitics, new guides for the touched nets and a detailed
+# route. It routes in detail, so it takes the detailed route's
+# threads. It is not yet part of the chain to GDS: run 27's ECO, which kept
+# the untouched nets' wires, began its detailed route with 868,014
+# violations at 20% of the first iteration and was stopped (runs/engine_run27.rst).
+$(BUILD)/%/stamps/eco: FORCE $(BUILD)/%/route.odb flow/lme_engine/eco.tcl flow/lme_engine/grt_layers.tcl \
+    flow/lme_engine/scan_enable.tcl \
     $$($$*_sdc) $$($$*_views) $(COMMON_TCL)
 	@$(backend_stamp)
 
@@ -247,10 +250,7 @@ $(BUILD)/%/stamps/fill: FORCE $(BUILD)/%/route.odb flow/fill.tcl $(COMMON_TCL)
 $(BUILD)/%/fill.odb: $(BUILD)/%/stamps/fill
 	@$(call run_backend,flow/fill.tcl,fill)
 
-final_input_lme_tile := fill.odb
-final_input_lme_engine := eco.odb
-
-$(BUILD)/%/stamps/final: FORCE $(BUILD)/%/$$(final_input_$$*) $$(final_script_$$*) $$($$*_sdc) $$($$*_views) $(COMMON_TCL)
+$(BUILD)/%/stamps/final: FORCE $(BUILD)/%/fill.odb $$(final_script_$$*) $$($$*_sdc) $$($$*_views) $(COMMON_TCL)
 	@$(backend_stamp)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final
@@ -259,6 +259,16 @@ $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
 	@test -f $@
+
+# Layout picture of a routed level, copied by hand into runs/ for its record
+$(BUILD)/%/reports/layout.png: $(BUILD)/%/final.odb scripts/layout_picture.tcl
+	@if ! PICTURE_DB=$< PICTURE_FILE=$@ $(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1; then \
+	  tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; fi
+	@test -f $@
+
+.PHONY: tile-picture engine-picture
+tile-picture: $(BUILD)/lme_tile/reports/layout.png
+engine-picture: $(BUILD)/lme_engine/reports/layout.png
 
 # GDS: KLayout streams the DEF with the platform's layer map and merges the
 # cells' layouts. The technology file names its LEFs relative to the DEF's

@@ -1,36 +1,34 @@
-# Engine timing ECO on the routed database, then fill
+# Engine timing ECO on the routed database
 #
 # Global route's repair sees one route, and the whole second route after it
 # detours other long nets (run 26: -115.0 ps after its repair, -441.2 ps at
 # the second route's parasitics, a BUFx2 of placement driving 56.5 fF to tile
-# 7 with 983 ps of slew). Here the routed design is repaired once more, and
-# only the nets whose pins were changed or moved lose their wires: every
-# other net keeps its detailed route, so the repair's view of it stays true.
+# 7 with 983 ps of slew). Here the routed design is repaired once more at its
+# extracted parasitics; only the nets whose pins were changed or moved get new
+# guides, and every other net keeps the guides that its route followed.
 #
-# The repair reads the global route's parasitics of the stored guides, which
-# the detailed route followed; on run 26's global route that view read the
-# same -441.2 ps as the stage that wrote the guides. The routed slack is
-# reported from extraction at the final stage.
+# The repair reads the routed design's extracted parasitics. The global
+# route's estimate from the stored guides gave no true view here: on run 27's
+# routed database it missed routes to pins (EST-0026), read -289.8 ps where
+# extraction reads -437.2 ps, and stopped the repair with RSZ-0074 (a route
+# to 2 of a net's 3 pins). The routed slack after the ECO is reported from
+# extraction at the final stage.
 
 source flow/common/open.tcl
 set_thread_count $::env(ROUTE_THREADS)
 
 read_db $build/route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/reports/eco_route.spef
+
 read_corner_views {SS FF}
 read_built_sdc
 source flow/lme_engine/scan_enable.tcl
 source $kit_dir/setRC.tcl
 dont_use_cells
 
-# The global route's layers and adjustments, as in the global route stage
-set_routing_layers -signal M2-M8 -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment M8 1.0
-set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5 0.1
-set_global_routing_layer_adjustment M6 0.0
-set_global_routing_layer_adjustment M7 0.15
+source flow/lme_engine/grt_layers.tcl
 
 set block [ord::get_db_block]
 
@@ -63,7 +61,13 @@ foreach net [$block getNets] {
   }
 }
 
-estimate_parasitics -global_routing
+# The repair sees the routed nets' extracted parasitics, and the placement's
+# estimate on each net that it changes: every net is estimated first, and the
+# extraction then takes the place of the estimate wherever it has the net.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/reports/eco_route.spef
+}
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -94,8 +98,8 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# A net loses its wires where its pins changed, or where a cell on it was
-# added, resized or moved. Every other net keeps its wires and its guides.
+# A net is touched where its pins changed, or where a cell on it was added,
+# resized or moved. Every other net keeps its guides.
 set kept_guides [dict create]
 set touched 0
 foreach net [$block getNets] {
@@ -116,10 +120,6 @@ foreach net [$block getNets] {
   }
   if {$dirty} {
     incr touched
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
   } else {
     set guides {}
     foreach guide [$net getGuides] {
@@ -130,7 +130,7 @@ foreach net [$block getNets] {
     dict set kept_guides $name $guides
   }
 }
-puts "eco: [llength $changed_insts] cells added, resized or moved; $touched nets to route again"
+puts "eco: [llength $changed_insts] cells added, resized or moved; $touched nets get new guides"
 
 # The touched nets get their guides from a whole new global route, with the
 # global route stage's rounds and overflow check; every other net then gets
@@ -168,17 +168,19 @@ dict for {name guides} $kept_guides {
 }
 puts "eco: $restored guides of [dict size $kept_guides] untouched nets restored"
 
+# Run 27's ECO kept the untouched nets' wires here, and its detailed route
+# counted 868,014 violations at 20% of its first iteration (36 GB) before it
+# was stopped. Every net's wires are therefore taken off, and the router
+# routes the whole design again along the guides. This has not been run yet.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
-# Filler cells in every gap of every row, as the tile's fill stage places them
-set fillers {}
-foreach vt {L SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
+# Fill comes after, in the fill stage, once the ECO is in the chain to GDS
 save_checkpoint eco

@@ -6,7 +6,7 @@
 
 source flow/common/open.tcl
 
-read_db $build/eco.odb
+read_db $build/fill.odb
 global_connect
 save_checkpoint final
 write_def $build/final.def
