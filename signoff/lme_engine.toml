@@ -41,6 +41,17 @@ lef = "build/lme_tile/views/lme_tile.lef"
 gds = "build/lme_tile/final.gds"
 lib = { slow = "build/lme_tile/views/lme_tile_SS.lib", typical = "build/lme_tile/views/lme_tile_TT.lib", fast = "build/lme_tile/views/lme_tile_FF.lib" }
 
+# Register inputs that no register reads (Naritel-LME interface, Register port)
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port's byte address ignores bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register holds write data above bit 13: LAYER_K takes bits 13:0, LAYER_M bits 12:0 and CONTROL bits 1:0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -61,5 +72,5 @@ reason = "levels of the four-phase start, done and reset-flag handshakes and the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_if.shadow_m_reg", "u_reg_if.shadow_k_reg", "u_reg_if.done_cycles_clk", "u_reg_if.done_id_clk", "u_reg_if.take_id_clk"]
-reason = "held stable while their handshake request is high, and read only once the synchronised request is seen"
+from = ["start_m", "start_k", "u_reg_if.done_cycles_clk", "u_reg_if.done_id_clk", "u_reg_if.take_id_clk"]
+reason = "held stable while their handshake request is high, and read only once the synchronised request is seen; the final netlist names the register port's shadows of LAYER_M and LAYER_K (u_reg_if.shadow_m_reg and shadow_k_reg in the RTL) after the nets they drive, start_m and start_k"
