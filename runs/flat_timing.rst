@@ -123,3 +123,52 @@ Not run
 - Whether OpenSTA joins the top's SPEF and each tile's SPEF at the tile pins
   on a crossing net is only known once the top has a SPEF. The annotation
   check will report it.
+
+Run 27: the routed engine
+-------------------------
+
+``make sta-flat`` with its defaults (two sessions at a time) on run 27's
+final engine (``build/lme_engine/final.v`` and ``final.spef``, extraction
+of the routed top) and run 19's routed tile, both rebuilt on this machine.
+Every session read all nine SPEFs; the annotation check passed in each (0
+loaded drivers without parasitics), with only the ``ps_valid`` coupling
+dropped. ``CHECK FAIL sta-flat``, 16 figures::
+
+   corner mode  check  group                flat      alone      views flat-other
+   SS    func  setup  whole level        -756.3          -     -437.2     -319.1
+   SS    func  setup  inside tiles         23.2       23.2          -        0.0
+   SS    func  setup  into tiles         -756.3          -     -437.2     -319.1
+   SS    func  setup  out of tiles         16.7          -        8.6        8.1
+   SS    shift setup  whole level         455.4          -      455.4        0.0
+   SS    shift setup  inside tiles       9085.7     5963.7          -     3122.0
+   SS    shift setup  into tiles         4761.8          -     4854.4      -92.6
+   SS    shift setup  out of tiles       6426.4          -     6430.2       -3.8
+   FF    func  hold   whole level         -47.2          -      -58.7       11.5
+   FF    func  hold   inside tiles          4.6        3.4          -        1.2
+   FF    func  hold   into tiles          -27.7          -      -28.7        1.0
+   FF    func  hold   out of tiles         16.4          -       22.6       -6.2
+   FF    shift hold   whole level         -64.1          -      -65.2        1.1
+   FF    shift hold   inside tiles          4.6        4.6          -        0.0
+   FF    shift hold   into tiles          -36.1          -      -35.2       -0.9
+   FF    shift hold   out of tiles         16.4          -       22.6       -6.2
+
+Clock arrival at SS, flat (``flat_SS_func.latency``): the top's 11,719
+register and gate pins 127.6 to 875.2 ps (mean 676.1 ps), the tiles' means
+between 676.4 and 733.9 ps, and the SRAM clock pins 44.7 ps
+ahead of the top's mean (bound 0 to 50 ps, passed). Tile 5's registers are
++57.8 ps from the top's mean, over the bound of 46.9 ps (5% of the period),
+so ``clock_tiles`` fails in the functional sessions.
+
+Setup into the tiles reads 319 ps worse flat than against the tile's views.
+The worst flat path is the table broadcast into tile 7: ``lut_data[427]``'s
+register, an INVx5 and a BUFx12f that drives 161.4 fF to four tile pins,
+then the tile's input cell (an HB4xp67) with 1,349.7 ps on its arc and a
+148 ps slew at the entry register, -756.3 ps. Against the views the same
+pin reads -277.7 ps: the view's setup arc at the pin does not follow the
+1 ns slew that the long wire brings. The broadcast nets are the fault at both
+readings; the gap means that the tile's views are no safe guide where a
+pin's slew is far outside what the tile was built for.
+
+Hold inside the tiles is 1.2 ps better flat than alone in func and the same
+in shift; hold into the tiles is about 1 ps either way. The hold misses are
+the top's own (code buffer entries and the collector's scan inputs).

@@ -110,13 +110,35 @@ and were seen to fail in ``checks_fail_once.rst``. A missing database stops
 OpenROAD with ORD-0007 and fails the check, as ``make own-checks`` showed for
 the engine.
 
+The routed engine (run 27)
+--------------------------
+
+``make own-checks`` on run 27's final engine and its whole sign-off run
+(8 min 38 s), ``CHECK FAIL own-checks``. The tile's checks passed as
+before. The engine's::
+
+   FAIL macros_legal: 19 macros fixed in the core on the site grid without overlap, 11 wrong: u_load.u_act_sram.u_macro off the site grid at 26.082 97.728, ...
+   PASS slvt_share: 672 of 52968 cells SLVT (1.27%, limit 28%)
+   PASS signal_layers_used: 55709 routed signal nets, highest layer M7 (limit M7)
+   PASS supply_layers_VDD: highest supply layer M9 (target M9)
+   PASS supply_layers_VSS: highest supply layer M9 (target M9)
+   PASS ir_tile: 0.89% inside the tile (share 1.0%)
+   FAIL ir_top: 26.99% in the top's grid (share 2.0%)
+   FAIL ir_stacked_VDD: 4.92% at the tiles' pins plus 0.89% inside, 5.82% (limit 3.0%)
+   FAIL ir_stacked_VSS: 4.74% at the tiles' pins plus 0.78% inside, 5.52% (limit 3.0%)
+
+The other 13 floorplan checks passed. ``macros_legal`` fails on all eleven
+SRAMs: the route stage moved them 12 nm down onto the M4 tracks
+(``engine_run27.rst``), which takes them off the 0.27 um row grid. Both
+grids hold at multiples of 2.16 um, where the floorplan should put them.
+The stacked IR sum now has a real top report: it lists the tiles' supply
+pins, and the top's drop at them is 4.92% on VDD and 4.74% on VSS.
+
 Open
 ----
 
-- The engine's layer, IR and clock checks need the routed engine and its
-  sign-off run. Until then they fail.
-- The stacked IR sum has only been exercised on the stand-in top report.
-  Whether the top's run lists the tiles' supply pins in its voltage file is
-  not yet seen.
+- The SRAMs' place on both grids and the top's grid (``ir_top``,
+  ``ir_stacked``) need a new floorplan and grid, and a rebuild of the engine
+  from there.
 - The SRAM pin channels are checked as clear to their planned width, not
   measured, so the narrowest channel is not printed.

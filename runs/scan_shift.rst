@@ -115,11 +115,22 @@ target passes only when exactly this chain fails. A stitch log that is missing
 and one with a garbled chain line were also tried, and each ended in
 ``SCAN FAIL`` at the trace.
 
+The routed engine (run 27)
+--------------------------
+
+``make scan-sim-engine`` on run 27's final netlist (``build/lme_engine/final.v``)
+with the routed tile's netlist, in Verilator: all 40 chains of the engine
+pass. The 32 chains through the tiles hold 731 flops each
+(2,584 bits compared), the seven top chains on ``clk`` 1,648 or 1,649 flops
+(1,666 or 1,667 bits), and chain 39 on ``reg_clk`` 169 flops (3,146 bits)::
+
+   scan flops 35100, on chains 35100, cycles 3314
+   SCAN PASS
+
 Not run
 -------
 
-The engine has not run on its routed netlist (``build/lme_engine/final.v``),
-which did not exist yet. Icarus was not run on the engine, since at the tile's
+Icarus was not run on the engine, since at the tile's
 rate it would take about half an hour (an estimate). The simulation has no
 delays, so shift timing is left to sign-off's shift mode, and capture is not
 simulated.

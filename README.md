@@ -9,25 +9,26 @@ tables, sequences the layer and adds the partial sums. The design is described i
 [doc/interface.rst](doc/interface.rst), and what an integrator needs in
 [doc/integration.rst](doc/integration.rst).
 
-![tile layout](runs/tile_route.png)
+![engine layout](runs/engine_route.png)
 
-The routed tile (run 19 in runs/runs.csv): the dark stripes are the M6 bands that the top keeps for its
-broadcast. The engine is placed, its clock trees are built and balanced, and its global route ends
-without overflow, but it is not routed in detail yet (runs/engine_run24.rst).
+The routed engine (run 27 in runs/runs.csv, `make engine-picture`): the eight tiles in two rows, the SRAM
+row between them, the supply grid and fill left out. The routed tile is in runs/tile_route.png (run 19).
 
 ## Status
 
 The tile `lme_tile` is signed off: its whole sign-off run ends in SIGNOFF PASS (run 20, and again on
 this machine's rebuild of it, which gave the same router iterations and final figures). The engine
-`lme_engine` is not signed off and not routed in detail. Run 26 (commit e9eabd5) is its first run with
-the routed tile's views in which the clock gates' registers are balanced against the rest, the reset
-synchroniser sits mid-die and the code read slots are packed with their tiles: after the tree and repair
-its setup misses by 45.7 ps (TNS 226.5 ps), and its global route ends without overflow. With that
-route's parasitics setup read -471.6 ps before the stage's repair and -115.0 ps after its setup pass,
-on the table broadcast and on `scan_out[38]`; but the route of the repaired design, also without
-overflow, detours other long nets, and setup there reads -441.2 ps (TNS -11,085.5 ps), hold -51.2 ps.
-Detailed routing was not started (runs/engine_run24.rst). The figures below come from the runs named,
-at the commit named (run numbers refer to runs/runs.csv; CI means a `make ci` run from a clean clone).
+`lme_engine` is routed and has a GDS, views and a whole sign-off run, but it is not signed off: run 27
+(commit 5bf1293) took run 26's global route through detailed routing with 0 violations, fill, GDS and
+views, and its whole `signoff run` ended in SIGNOFF FAIL, with 21 checks passed and nine failed. Setup
+misses by 437.2 ps at SS on the table broadcast into tile 7, whose long nets the detailed route kept as
+global route had detoured them, and hold by 56.4 ps at FF on the code buffers' entries. Seven of the
+nine failed checks stand in signoff/pending, each with its figure; the other two (structure and
+crossings) were configuration faults and pass, in an `--only` run, with the configuration mended since.
+A timing ECO on the routed database (`make engine-eco`) repaired setup to -80.2 ps at extraction before
+rerouting, but its detailed route was stopped and it is not in the chain to GDS yet
+(runs/engine_run27.rst). The figures below come from the runs named, at the commit named (run numbers
+refer to runs/runs.csv; CI means a `make ci` run from a clean clone).
 
 The RTL is frozen at commit 027767c: `rtl/` and `designs/` have not changed since, and a change from
 here on is an ECO as the requirements define it. Run 22's miss on the result handshake was a placement
@@ -42,7 +43,7 @@ fault (the reset synchroniser at the far edge), mended in the floorplan with no 
 | mutants, engine | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | CI, 9322996 |
 | mutants, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 with the tile-level bench; 10 of 20 control with the engine's bench alone, below the release bar | run 20, 4b177d9 |
 | tile cells | about 22,000 | 24,063 synthesized, 26,007 routed | run 20, 4b177d9 |
-| top cells | about 16,000 | 33,750 synthesized, 40,906 placed | run 22, 0179999 |
+| top cells | about 16,000 | 33,750 synthesized, 40,906 placed (run 22, 0179999); 52,968 routed (run 27, 5bf1293) | runs 22 and 27 |
 | tile setup slack, SS | at least 0 | +23.2 ps (func), +6,670 ps (shift) | run 20, 4b177d9 |
 | tile hold slack, FF | at least 0 | +3.4 ps | run 20, 4b177d9 |
 | tile clock | latency, skew | 182 ps latency, 24.7 ps skew, 17.5 ps slew | run 20, 4b177d9 |
@@ -51,14 +52,24 @@ fault (the reset synchroniser at the far edge), mended in the floorplan with no 
 | tile static IR drop | at most 1.0% | 0.89% | run 20, 4b177d9 |
 | engine setup slack, SS, after the tree and repair | at least 0 | -45.7 ps (TNS -226.5 ps), worst `scan_out[38]`; hold +5.0 ps with 5,587 hold buffers | run 26, db948ed |
 | engine setup slack, SS, at global-route parasitics | at least 0 | -471.6 ps before the stage's repair (table broadcast to tile 7), -115.0 ps after its setup pass; -441.2 ps (TNS -11,085.5 ps, hold -51.2 ps) on the second route of the repaired design | run 26, 9ebc244 |
-| engine clock arrival, SS, placement RC | port registers within 46.9 ps of the mean | top registers 666 to 830 ps (mean 709), tile registers 706 to 725 ps, SRAMs 644 to 705 ps; the load port's `act_half` registers 83 ps after the mean | run 26, db948ed |
 | engine global route overflow | 0 | 0 in rounds of 30 iterations (24.9% of resources), and 0 on the second route after repair (25.0%); 87 in rounds of five | run 26, 9ebc244 (runs/engine_congestion_26.png) |
+| engine detailed route | 0 violations | 0 violations and 0 antenna violations after 10 iterations, 1 h 21 min on 14 threads; the SRAMs moved 12 nm onto the M4 tracks first | run 27, 664aa15 |
+| engine setup slack, SS, routed | at least 0 | -437.2 ps (TNS -10,911.6 ps, 154 endpoints), table broadcast into tile 7; `scan_out[38]` -37.0 ps on its port budget | run 27 sign-off, 5bf1293 |
+| engine hold slack, FF, routed | at least 0 | -56.4 ps (455 endpoints), code buffer entries | run 27 sign-off, 5bf1293 |
+| engine timing ECO on the routed database | | setup -437.2 to -80.2 ps and hold -71.0 to -43.8 ps at extraction before rerouting; its detailed route stopped at 868,014 violations, not in the chain | run 27, 5bf1293 |
+| engine clock at ports | port registers within 46.9 ps of the mean | up to 135.5 ps (264 of 2,626 port registers over) at SS | run 27 sign-off, 5bf1293 |
+| engine electrical | within Liberty and SDC limits | 1,805 pins over the slew limit (worst 1.355 ns against 0.32 ns), 40 over the capacitance limit, at SS | run 27 sign-off, 5bf1293 |
+| engine DRC, LVS | clean | DRC: 362 M6.W.2 and 15,370 V6.S.1-2-3 at the core grid's M5-to-M8 stacks (331 of 1,653 windows run); LVS pass | run 27 sign-off, 5bf1293 |
+| engine flat timing across the levels | at least 0 | SS func setup -756.3 ps flat (-437.2 ps against the tile's views), FF hold -47.2 ps (func) and -64.1 ps (shift); tile 5's registers +57.8 ps from the top's mean (bound 46.9 ps) | run 27, `make sta-flat` (runs/flat_timing.rst) |
 | tile outline | 1.5:1, 52% start | 97.20 x 64.80 um, 51.9% | run 20, 4b177d9 |
 | engine outline | 2:1 | 561.60 x 280.80 um | run 22, 0179999 |
-| SLVT share | at most 28% a level | 1.17% tile, 1.0% engine placed | runs 20 and 22 |
-| scan shift through every chain | pass | tile pass (routed netlist), engine pass (netlist of an earlier placement) | runs/scan_shift.rst, 4833054 |
+| SLVT share | at most 28% a level | 1.17% tile (run 20); 1.27% engine routed, 672 of 52,968 cells (run 27) | runs 20 and 27 |
+| scan shift through every chain | pass | tile pass (routed netlist, 4833054); engine pass on its routed netlist, 40 chains, 35,100 flops (run 27) | runs/scan_shift.rst |
 | four-state reset check | no unknown control output | pass | `make -f tests/xcheck/xcheck.mk xcheck`, 027767c |
-| engine detailed routing, GDS, views, DRC, LVS, IR drop, whole sign-off run, flat timing and own checks of the routed top | | not run yet | |
+| engine whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 passed, failed rtl, structure, crossings, ir, drc, slack, clocks, electrical and record; structure and crossings pass (`--only`) with the configuration of e0e869a, the other seven stand in signoff/pending | run 27, 5bf1293 |
+| engine power, workload at TT | | 369.9 mW, with the eight tiles at 24.31 mW each and a clock of 16.1 mW | run 27 sign-off, 5bf1293 |
+| engine static IR drop | at most 2.0% | 19.5% on VDD, 27.0% on VSS, worst inside the codebook SRAM | run 27 sign-off, 5bf1293 |
+| own checks of the routed levels | pass | tile pass; engine fails `macros_legal` (the SRAMs 12 nm off the row grid) and the top's IR drop (26.99%, stacked 5.82%) | run 27, `make own-checks` (runs/own_checks.rst) |
 
 The tile holds no SRAM. The engine's timing rests on the fakeram models, which have a single timing
 corner, so its figures are estimates. Cell counts against the plan's estimates are in runs/cell_count.rst;
@@ -79,7 +90,12 @@ floorplan check, and `signoff run --early` on both levels. `make all` builds bot
 `make signoff` rebuilds every level to GDS and its views, runs `signoff` on each level, and then the
 project's own scripts: the scan shift simulation (`make scan-sim-tile scan-sim-engine`), the four-state
 reset check, flat timing across both levels (`make sta-flat`) and the own target checks (`make
-own-checks`). It takes hours. `build/` holds every result and is never committed.
+own-checks`). It takes hours. `build/` holds every result and is never committed. `make engine-eco` runs the
+engine's timing ECO on its routed database, which is not yet part of the chain to GDS, and `make
+engine-picture` draws the routed engine for runs/.
+
+What is not met stands in signoff/pending, one row an item with its figure and reason; `signoff run` reads it
+and still runs and prints each item.
 
 ## Repository
 
