@@ -138,8 +138,13 @@ cycles). What failed:
 - rtl: 710 of 11,662 registers' next states and the eight tiles'
   ``lut_drain`` inputs differ from the RTL in the proof, with 82 registers
   of the RTL (``u_psum.walk_index`` and others) and 72 of the netlist
-  (``tile_drain`` and others) without a partner. equiv and gatesim pass on
-  the same netlist. Not analysed yet;
+  (``tile_drain`` and others) without a partner. The points file splits
+  the 710 into 30 registers that differ (``u_builder.half_high[1]`` and
+  ``half_low[1]``, the partial sums' word walk, ``tile_drain``) and 680
+  left unmatched (``u_psum.column_word`` 512, ``old_new`` 128,
+  ``u_builder.pair`` 34 and others); ``walk_index`` does not appear in the
+  synthesized netlist at all. equiv and gatesim pass on the same netlist.
+  Not analysed further;
 - slack: setup -437.2 ps at SS (154 of 36,490 endpoints), -277.4 ps at TT,
   -178.3 ps at FF, all on the broadcast into tile 7; ``scan_out[38]``
   -37.0 ps on its output budget; hold -47.6 ps at SS, -52.5 ps at TT and
