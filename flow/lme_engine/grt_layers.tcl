@@ -12,18 +12,22 @@ set_global_routing_layer_adjustment M8 1.0
 
 # Adjustments by layer. M2 and M3 hold back most, since the cells' pins and
 # short nets crowd them and the detailed router needs room there. M4 to M7
-# carry the long runs across the spine and over the tiles. Over the SRAM row
-# M6 has no pins and carries only the table broadcast's trunks, so it is
-# given in full, and so is it elsewhere.
+# carry the long runs across the spine and over the tiles.
 # Run 26's route in rounds of five left 87 overflow, all of it in two kinds
 # of place: the pin channels between the LUT macro pairs near y = 117 um
 # (M4, M5, M6) and the first gcell rows in front of the south tiles' pin edge
 # near y = 72 um (M2, M4, M6), with up to 7 over in a gcell. Those layers
 # hold back 5% less than run 25's route did, and a round has 30 iterations
 # (15 left 9 overflow, on M4 and M6 at two gcells of those places).
+#
+# Run 36's detailed route of run 34's global route took 28 iterations, 5 h 14 min
+# (run 27: 10 and 1 h 21 min). Per um of wire, its first iteration found
+# most violations on M4 and M2 (0.022 and 0.021) and then on M6 (0.011).
+# M4 and M6 had been given nearly in full (0.05 and 0.0), so they now hold
+# back part of their tracks for the detailed router.
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.1
-set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M6 0.1
 set_global_routing_layer_adjustment M7 0.15

@@ -34,7 +34,11 @@ estimate_parasitics -global_routing -spef_file $spef_prefix.spef
 read_route_parasitics $spef_prefix
 record_placement
 global_route -start_incremental
-repair_design -max_wire_length 150 -slew_margin 20
+
+# Run 36's route read 11 pins over the slew limit here and 776 at extraction
+# after its detailed route, so slew and capacitance keep a wider margin than
+# the 20% that left them.
+repair_design -max_wire_length 150 -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin $margin -sequence $::env(REPAIR_MOVES)
 repair_hold
 source flow/lme_engine/scan_hold.tcl
