@@ -29,6 +29,7 @@ module lme_engine_tb;
   localparam int MAX_ERRORS = 20;
   localparam int POLL_LIMIT = 40;
   localparam int STALL_LIMIT = 12000;
+  localparam int LAST_CODE_LATEST = 6;
 
   // Ports
   // Inputs take declared start values. Written at time 0 instead, a clock that comes up at 1 from a random
@@ -97,11 +98,12 @@ module lme_engine_tb;
   bit junk_offer = 0;
   bit reg_random_timing = 0;
 
-  // Stopped reader and late block ends
+  // Stopped reader, late block ends and a held last code beat
   lme_layer reader_layer = null;
   int reader_stop = 0;
   int block_end_delay = 0;
   int block_end_waited = 0;
+  bit last_code_held = 0;
 
   // Layers in start order
   lme_layer layers [$];
@@ -362,7 +364,7 @@ module lme_engine_tb;
     for (int i = 0; i < 32; i++) begin
       code_data[32 * i +: 32] = noise32();
     end
-    if (layer != null && layer.code_open) begin
+    if (layer != null && layer.code_open && !(last_code_held && layer.code_count == layer.code_beats(rows) - 1)) begin
       // A row block's last beat may be held back, so that its last group waits at issue
       block_end = layer.code_count % (4 * rows) == 4 * rows - 1;
       if (!block_end) begin
@@ -1115,6 +1117,52 @@ module lme_engine_tb;
       wait_finished(next);
       check_done({what, ", next layer"});
     end
+
+    last_code_resets();
+  endtask
+
+  // One-cycle rst_n pulses around a layer's last code beat, where its last group and then its drain-only token
+  // issue. The last beat is held back until the stream waits for it, so that the offsets count from a known
+  // edge. The cut layer must never offer a result beat.
+  task automatic last_code_resets();
+    lme_layer example;
+    /* verilator unroll_disable */
+    for (int offset = -1; offset <= LAST_CODE_LATEST; offset++) begin
+      lme_layer cut;
+      string what;
+      what = $sformatf("rst_n of one cycle at offset %0d from the last code beat", offset);
+      cut = new_layer(64, 256);
+      last_code_held = 1;
+      start_layer(cut);
+      while (cut.code_count < cut.code_beats(rows) - 1) begin
+        @(negedge clk);
+      end
+      repeat (16) @(negedge clk);
+
+      // The last beat is offered at falling edge 0 and taken at the rising edge after it, and rst_n is low at
+      // exactly the rising edge that is offset edges later. At offset -1 the beat is taken at E0+1.
+      @(negedge clk);
+      rst_n = offset >= 0;
+      @(posedge clk);
+      last_code_held = 0;
+      for (int fall = 0; fall <= offset + 1; fall++) begin
+        @(negedge clk);
+        rst_n = fall != offset;
+      end
+
+      recover_compute_reset(what, 1);
+      if (!cut.cancelled) begin
+        fail({what, ": the cut layer was not cancelled"});
+      end
+      if (cut.code_count != cut.code_beats(rows)) begin
+        fail($sformatf("%s: %0d of %0d code beats taken", what, cut.code_count, cut.code_beats(rows)));
+      end
+    end
+
+    load_case("example", example);
+    start_layer(example);
+    wait_finished(example);
+    check_done("example case after the one-cycle resets");
   endtask
 
   task automatic run_regs();
@@ -1280,6 +1328,7 @@ module lme_engine_tb;
     case (test_name)
       "workload": cycle_limit = 90000;
       "limits": cycle_limit = 90000;
+      "rst_sweep": cycle_limit = 90000;
       default: cycle_limit = 60000;
     endcase
     fork
