@@ -98,12 +98,15 @@ module lme_engine_tb;
   bit junk_offer = 0;
   bit reg_random_timing = 0;
 
-  // Stopped reader, late block ends and a held last code beat
+  // Stopped reader, late block ends and beats held back by a test
   lme_layer reader_layer = null;
   int reader_stop = 0;
   int block_end_delay = 0;
   int block_end_waited = 0;
-  bit last_code_held = 0;
+  lme_layer code_held_layer = null;
+  int code_held_beat = -1;
+  lme_layer load_held_layer = null;
+  int load_held_beat = -1;
 
   // Layers in start order
   lme_layer layers [$];
@@ -350,7 +353,7 @@ module lme_engine_tb;
     layer = load_layer();
     load_data = {noise32(), noise32(), noise32(), noise32()};
     load_valid = 1'b0;
-    if (layer != null && layer.load_open) begin
+    if (layer != null && layer.load_open && !(layer == load_held_layer && layer.load_count == load_held_beat)) begin
       if (!gap(load_gap_percent)) begin
         load_valid = 1'b1;
         load_data = layer.load_beat(layer.load_count);
@@ -364,7 +367,7 @@ module lme_engine_tb;
     for (int i = 0; i < 32; i++) begin
       code_data[32 * i +: 32] = noise32();
     end
-    if (layer != null && layer.code_open && !(last_code_held && layer.code_count == layer.code_beats(rows) - 1)) begin
+    if (layer != null && layer.code_open && !(layer == code_held_layer && layer.code_count == code_held_beat)) begin
       // A row block's last beat may be held back, so that its last group waits at issue
       block_end = layer.code_count % (4 * rows) == 4 * rows - 1;
       if (!block_end) begin
@@ -936,6 +939,51 @@ module lme_engine_tb;
       wait_finished(stream[i]);
       check_done($sformatf("layer %0d", i));
     end
+
+    /* verilator unroll_disable */
+    for (int offset = -3; offset <= 0; offset++) begin
+      codebook_race(offset);
+    end
+  endtask
+
+  // The next layer's last codebook beat arrives within a few cycles of the stream freeing the bank that the
+  // builder waits for. The builder waits in the first layer's last chunk for the bank that chunk 0 holds until
+  // its last code beat, and then reads the codebook store without a break to the layer's end, so the beat's
+  // second centroid can be written only once that build is over. offset is the falling edge that offers the
+  // code beat less the one that offers the codebook beat.
+  task automatic codebook_race(int offset);
+    lme_layer building;
+    lme_layer next;
+    building = new_layer(64, 768);
+    next = new_layer(64, 256);
+    code_held_layer = building;
+    code_held_beat = building.code_beats(rows) / 3 - 1;
+    load_held_layer = next;
+    load_held_beat = CODEBOOK_BEATS - 1;
+    open_layer(building);
+    open_layer(next);
+    start_layer(building);
+    wait_start_taken("codebook race, first start");
+    start_layer(next);
+    while (building.code_count < code_held_beat || next.load_count < load_held_beat) begin
+      @(negedge clk);
+    end
+    repeat (16) @(negedge clk);
+
+    // Each beat is offered at the falling edge after its hold ends
+    for (int step = 0; step <= (offset < 0 ? -offset : offset); step++) begin
+      @(posedge clk);
+      if (step == (offset < 0 ? -offset : 0)) begin
+        load_held_layer = null;
+      end
+      if (step == (offset > 0 ? offset : 0)) begin
+        code_held_layer = null;
+      end
+    end
+    wait_finished(building);
+    check_done($sformatf("codebook race at offset %0d, first layer", offset));
+    wait_finished(next);
+    check_done($sformatf("codebook race at offset %0d, next layer", offset));
   endtask
 
   // rst_n alone, with the next layer offered on every port at once
@@ -1132,7 +1180,8 @@ module lme_engine_tb;
       string what;
       what = $sformatf("rst_n of one cycle at offset %0d from the last code beat", offset);
       cut = new_layer(64, 256);
-      last_code_held = 1;
+      code_held_layer = cut;
+      code_held_beat = cut.code_beats(rows) - 1;
       start_layer(cut);
       while (cut.code_count < cut.code_beats(rows) - 1) begin
         @(negedge clk);
@@ -1144,7 +1193,7 @@ module lme_engine_tb;
       @(negedge clk);
       rst_n = offset >= 0;
       @(posedge clk);
-      last_code_held = 0;
+      code_held_layer = null;
       for (int fall = 0; fall <= offset + 1; fall++) begin
         @(negedge clk);
         rst_n = fall != offset;
