@@ -397,7 +397,9 @@ testbench of ``lme_engine``, written from the interface document by a different 
 every result beat, the beat counts on every stream and the registers, in at most twelve short runs: the
 sustained workload of two 4,096 x 4,096 layers, the size limits, random stalls and backpressure on every
 stream, each reset alone in mid-traffic and mid-handshake with an access in the first cycle after it, compute
-resets of 1 to 20 cycles at many phases, and the cases of the design review. The same bench builds at
+resets of 1 to 20 cycles at many phases, one-cycle compute resets around a layer's last code beat, the next
+layer's last codebook beat arriving as the stream frees the bank that the builder waits for, and the cases of
+the design review. The same bench builds at
 ROWS = 6.
 
 The tile has a testbench of its own, written from the tile interface above, which checks ``ps_valid`` and

@@ -68,7 +68,7 @@ fault (the reset synchroniser at the far edge), mended in the floorplan with no 
 | layer cycles at ROWS = 6 | at most 48,000 | 46,691 | CI, 9322996 |
 | bench runs | all pass | engine 12 of 12 on RTL (run 20, 4b177d9); the tile's own bench 4 of 4 on RTL and on its synthesized and final netlists from four starts each | run 30, a662cd8 |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels, own bench alone | CI, 9322996; tile with `lme_tile_tb`, run `so_tile_bench` |
-| mutants, engine | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | CI, 9322996 |
+| mutants, engine | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | run `so_final`, dcc2fe4 |
 | mutants, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 with its own bench `lme_tile_tb` (10 of 20 control with the engine's bench, run 20); second draw 30 of 30, 20 of 20 | runs `so_tile_bench` and `so_tile_bench_seed2` (runs/bench_mutants.rst) |
 | tile cells | about 22,000 | 24,063 synthesized, 26,007 routed | run 20, 4b177d9 |
 | top cells | about 16,000 | 33,750 synthesized, 40,906 placed (run 22, 0179999); 52,968 routed (run 27, 5bf1293); 57,988 at global route, 6,992 of them hold buffers (run 33, 070bea2); 59,355 after the route repair, 7,344 hold buffers, 613 SLVT, 9,934.3 um2 (run 34, 67da6a4) | runs 22, 27, 33 and 34 |
@@ -100,7 +100,7 @@ fault (the reset synchroniser at the far edge), mended in the floorplan with no 
 | scan shift through every chain | pass | tile pass (routed netlist, 4833054); engine pass on its routed netlist, 40 chains, 35,100 flops (run 27) | runs/scan_shift.rst |
 | four-state reset check | no unknown control output | pass | `make -f tests/xcheck/xcheck.mk xcheck`, 027767c |
 | engine rtl check (register proof) | pass | pass on the synthesized netlist after synthesis keeps the builder's arrays and equal registers apart (33,869 cells); the routed database predates the fix | runs/engine_rtl_check.rst |
-| engine mutants, second draw (`--seed 2`) | | 28 of 30 with the register-map test | runs/bench_mutants.rst |
+| engine mutants, second draw (`--seed 2`) | | 28 of 30, 20 of 20 with the one-cycle reset and codebook tests (18 of 20 before) | run `so_mut_seed2_after`, dcc2fe4 (runs/bench_mutants.rst) |
 | engine whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 passed, failed rtl, structure, crossings, ir, drc, slack, clocks, electrical and record; structure and crossings pass (`--only`) with the configuration of e0e869a, the other seven stand in signoff/pending | run 27, 5bf1293 |
 | engine power, workload at TT | | 369.9 mW, with the eight tiles at 24.31 mW each and a clock of 16.1 mW | run 27 sign-off, 5bf1293 |
 | engine static IR drop | at most 2.0% | 19.5% on VDD, 27.0% on VSS, worst inside the codebook SRAM | run 27 sign-off, 5bf1293 |
