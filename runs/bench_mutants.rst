@@ -259,6 +259,13 @@ centroid is written only after the first layer's build. In run
 
    BENCH FAIL [early_load cycle 27687 reg_cycle 5191] layer 6 (64 x 256) row 0: result 132609, expected 128882
 
+Each of the two sweeps meets its hazard at one offset only on this RTL (-1
+and -2). We placed the windows after tracing the sequencer's drain issue and
+the codebook store's writes in a throwaway copy of the bench, which the
+committed bench does not do. A change of a cycle or two in the issue or
+reset latency keeps the hazard inside the windows, but a larger one can move
+it out without any run failing.
+
 Register map
 ^^^^^^^^^^^^
 
