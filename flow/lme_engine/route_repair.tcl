@@ -43,7 +43,19 @@ repair_timing -setup -setup_margin $margin -sequence $::env(REPAIR_MOVES)
 repair_hold
 source flow/lme_engine/scan_hold.tcl
 set changed [legalize_changed]
-global_route -end_incremental -resistance_aware
+
+# The incremental route's stock 50 rounds of rerouting did not end in 42
+# minutes on run 37's first try (1,943 slew buffers, M4 and M6 held back),
+# so it gets the first route's 30 and reports what overflow is left. A route
+# with overflow is kept aside for study and stops the stage.
+set repair_report $build/reports/congestion_repair.rpt
+file delete $repair_report
+global_route -end_incremental -resistance_aware -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $repair_report -verbose
+if {[file exists $repair_report]} {
+  save_checkpoint global_route_overflow
+  error "route repair's incremental route left overflow, listed in $repair_report"
+}
 estimate_parasitics -global_routing
 puts "route repair: $changed cells added or resized, their nets routed again"
 report_worst_slack -max -digits 1
