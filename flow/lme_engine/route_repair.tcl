@@ -25,44 +25,54 @@
 source flow/lme_engine/incremental.tcl
 
 set spef_prefix $build/reports/route_repair
-# One round, with setup repaired to an 80 ps margin. The repair could not
-# reach the margin on a few paths (code_valid into u_code_in.chunk: a 420 ps
-# input budget, then five gates, all SLVT already), and a second round in the
-# probe added 23 cells and left setup where it was (+36.6 ps).
 set margin 80
-estimate_parasitics -global_routing -spef_file $spef_prefix.spef
-read_route_parasitics $spef_prefix
-record_placement
-global_route -start_incremental
 
+# Two rounds, each repairing at the parasitics of the route before it. The
+# repair cannot reach the 80 ps margin on a few paths (code_valid into
+# u_code_in.chunk: a 420 ps input budget, then five gates, all SLVT
+# already). Run 37's first round ended at +33.5 ps before its incremental
+# route, which then left 139 overflow and read -84.9 ps on three broadcast
+# pins of tile 3 and 34 pins over the slew limit; the second round repairs
+# those few nets.
+#
 # Run 36's route read 11 pins over the slew limit here and 776 at extraction
 # after its detailed route, so slew and capacitance keep a wider margin than
 # the 20% that left them.
-repair_design -max_wire_length 150 -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin $margin -sequence $::env(REPAIR_MOVES)
-repair_hold
-source flow/lme_engine/scan_hold.tcl
-set changed [legalize_changed]
-
+#
 # The incremental route's stock 50 rounds of rerouting did not end in 42
-# minutes on run 37's first try (1,943 slew buffers, M4 and M6 held back),
-# so it gets the first route's 30 and reports what overflow is left. A route
-# with overflow is kept aside for study and stops the stage.
-set repair_report $build/reports/congestion_repair.rpt
-file delete $repair_report
-global_route -end_incremental -resistance_aware -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $repair_report -verbose
-if {[file exists $repair_report]} {
-  save_checkpoint global_route_overflow
-  error "route repair's incremental route left overflow, listed in $repair_report"
+# minutes on run 37's first try, so it gets the first route's 30. It writes
+# its congestion report to the first route's file, which global_route.tcl
+# has checked and removed.
+proc repair_round {round} {
+  global build spef_prefix margin congestion_report
+  estimate_parasitics -global_routing -spef_file $spef_prefix.spef
+  read_route_parasitics $spef_prefix
+  record_placement
+  global_route -start_incremental
+  repair_design -max_wire_length 150 -slew_margin 30 -cap_margin 20
+  repair_timing -setup -setup_margin $margin -sequence $::env(REPAIR_MOVES)
+  repair_hold
+  source flow/lme_engine/scan_hold.tcl
+  set changed [legalize_changed]
+  file delete $congestion_report
+  global_route -end_incremental -resistance_aware -congestion_iterations 30 -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  puts "route repair $round: $changed cells added or resized, their nets routed again"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  foreach corner {SS FF} {
+    file delete ${spef_prefix}_$corner.spef
+  }
 }
-estimate_parasitics -global_routing
-puts "route repair: $changed cells added or resized, their nets routed again"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-foreach corner {SS FF} {
-  file delete ${spef_prefix}_$corner.spef
+
+repair_round 1
+repair_round 2
+
+# A route with overflow is kept aside for study and stops the stage
+if {[file exists $congestion_report]} {
+  save_checkpoint global_route_overflow
+  error "route repair's incremental route left overflow, listed in $congestion_report"
 }
 
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
