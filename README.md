@@ -52,9 +52,21 @@ timed at extraction before the ECO, setup meets at SS by 13.0 ps and hold misses
 route of the 2,286 touched nets ran for over an hour on the read-back database without ending; it now
 stops after 5 rounds and leaves the crowding to its detailed route (a probe: 71 s). Run again so, the
 ECO's detailed route counted 741,411 violations at 20% of its first iteration, as many as a whole-design
-route, and was stopped; the cause is open. Fill, the final
-stage, GDS and a sign-off run of this route have not been made, and run 27's sign-off figures below are
-still the engine's latest. The figures below come from the runs named, at the commit named (run numbers
+route, and was stopped. Probes on the routed tile found no form of routed-database repair that works in
+this version of the tools: in the router's own session and read back it stops with RSZ-0074, and sizing
+alone crashes in the global router's callback (runs/engine_run37.rst). `make ... ENGINE_ECO=0` therefore
+takes the detailed route to fill without the ECO.
+
+This session began without the build folder, so both levels were rebuilt from the committed files. The
+tile repeated run 30 exactly and its sign-off run again ended in SIGNOFF PASS (run 38). The engine's
+global route now holds back 15% of M4 and 10% of M6 for the detailed router (run 37): the detailed
+route of its route, run as a measure only since that route had overflow, stood at 905 violations after four iterations in 81 minutes, where run 36's stood at 6,938 after
+149. Its route repair now runs two rounds (run 39), since one round's incremental route left 139
+overflow and -84.9 ps on three broadcast pins of tile 3; the second round's incremental route still left
+157 overflow (one track over in each gcell, most on M3) and -39.9 ps, so the stage stopped. The engine's detailed route now runs in parts, each a session that
+saves its route, so that a later make goes on from the last part. Run 39's route has not been routed in
+detail, and fill, the final stage, GDS and a sign-off run have not been made since run 27, whose
+sign-off figures below are still the engine's latest. The figures below come from the runs named, at the commit named (run numbers
 refer to runs/runs.csv; CI means a `make ci` run from a clean clone).
 
 The RTL is frozen at commit 027767c: `rtl/` has not changed since, and a change from here on is an ECO
@@ -73,6 +85,7 @@ fault (the reset synchroniser at the far edge), mended in the floorplan with no 
 | tile cells | about 22,000 | 24,063 synthesized, 26,007 routed | run 20, 4b177d9 |
 | top cells | about 16,000 | 33,750 synthesized, 40,906 placed (run 22, 0179999); 52,968 routed (run 27, 5bf1293); 57,988 at global route, 6,992 of them hold buffers (run 33, 070bea2); 59,355 after the route repair, 7,344 hold buffers, 613 SLVT, 9,934.3 um2 (run 34, 67da6a4) | runs 22, 27, 33 and 34 |
 | tile whole sign-off run, again on the same build | SIGNOFF PASS | SIGNOFF PASS, 27 passed, `--record` (figures unchanged in runs/signoff.csv) | run 35, 67da6a4 (`make signoff-lme_tile SIGNOFF_FLAGS=--record`) |
+| tile whole sign-off run on this session's rebuild | SIGNOFF PASS | SIGNOFF PASS, 28 passed (setup +23.2 ps, hold +3.4 ps, 24.424 mW) | run 38, built at 786e366, judged at f06ba18 (`make signoff-lme_tile`) |
 | tile setup slack, SS | at least 0 | +23.2 ps (func), +6,670 ps (shift) | run 20, 4b177d9 |
 | tile hold slack, FF | at least 0 | +3.4 ps | run 20, 4b177d9 |
 | tile clock | latency, skew | 182 ps latency, 24.7 ps skew, 17.5 ps slew | run 20, 4b177d9 |
@@ -84,6 +97,9 @@ fault (the reset synchroniser at the far edge), mended in the floorplan with no 
 | engine setup slack, SS, at global-route parasitics | at least 0 | +16.5 ps (TNS 0), hold -15.7 ps at FF on scan inputs; broadcast +27.4 ps or better into every tile, code ports +44.1 ps; 869 pins over the slew limit (run 29: -55.4 ps, hold -29.7 ps) | run 33, 070bea2 |
 | engine setup slack, SS, at global-route parasitics after the route repair | at least 0 (+50 ps to start the detailed route) | +36.7 ps (TNS 0), `code_valid` into `u_code_in.chunk[5]`; hold +5.0 ps at FF; 11 pins over the slew limit (worst 398 ps); 1,669 cells added or resized, 2,732 nets rerouted | run 34, 67da6a4 (runs/engine_run34.rst) |
 | engine global route overflow | 0 | 0 (22.1% of resources), one route with resistance-aware layers | runs 33 and 34, 070bea2 and 67da6a4 |
+| engine global route, M4 and M6 held back 15% and 10% | 0 overflow | first route 0 overflow (23.51% of resources), setup +26.0 ps, hold -15.5 ps; after one repair round 139 overflow and -84.9 ps on three broadcast pins of tile 3 | run 37, 892cabd and fd8633c (runs/engine_run37.rst) |
+| engine detailed route, first four iterations | | 29,004, 7,474, 6,581 and 905 violations in 81 min on 14 threads (run 36: 43,617 to 6,938 in 149 min) | run 37's route, fd8633c |
+| engine global route, two repair rounds | 0 overflow, +50 ps to start the detailed route | setup -39.9 ps (one endpoint), hold +5.0 ps, 157 overflow left by the incremental route; stage stopped | run 39, 7590316 |
 | engine detailed route | 0 violations | 0 violations and 0 antenna violations after 10 iterations, 1 h 21 min on 14 threads; the SRAMs moved 12 nm onto the M4 tracks first | run 27, 664aa15 |
 | engine detailed route, run 34's global route | 0 violations | 0 violations and 0 antenna violations after 28 iterations, 5 h 14 min on 14 threads; 2,006,012 um of wire | run 36, ca5d7c0 (runs/engine_run36.rst) |
 | engine slack at extraction, routed, before the ECO | at least 0 | setup +13.0 ps at SS (TNS 0), `u_code_in.chunk[5]`; hold -41.5 ps at FF (464 endpoints), code buffer entries' scan inputs | run 36, ca5d7c0 |
@@ -132,8 +148,11 @@ own-checks`). It takes hours; `make signoff SIGNOFF_FLAGS=--record` also writes 
 runs/signoff.csv. `build/` holds every result and is never committed. The engine's global route stage
 (`make engine-global-route`) repairs at the route's own parasitics and routes the changed nets again in
 the same session. The engine's detailed route
-(`make engine-droute`) is followed in the chain by its timing ECO (`make engine-eco`, whose result is the
-engine's `route.odb` that fill reads), and `make engine-picture` draws the routed engine for runs/. `make handoff` collects both levels' views for chip
+(`make engine-droute`) runs in parts of three router iterations, each a session that saves its route
+(`build/lme_engine/droute_partial.odb`), and a later make goes on from the last part made from the same
+inputs. It is followed in the chain by its timing ECO (`make engine-eco`, whose result is the
+engine's `route.odb` that fill reads), and `make engine-picture` draws the routed engine for runs/. `ENGINE_ECO=0` takes the detailed route to
+fill without the ECO. `make handoff` collects both levels' views for chip
 integration into `build/handoff/` with a manifest and reads them back (doc/integration.rst).
 
 What is not met stands in signoff/pending, one row an item with its figure and reason; `signoff run` reads it
