@@ -241,26 +241,12 @@ route_script_lme_engine := $(if $(filter 0,$(ENGINE_ECO)),flow/lme_engine/no_eco
 route_grep_lme_tile := 'Number of violations|antenna'
 route_grep_lme_engine := '^(eco:|worst slack|tns)|Number of violations'
 
-# The engine's detailed route runs in parts, each a session that saves its
-# route (flow/lme_engine/detail_route.tcl), at most DETAIL_PARTS of them in
-# one make; a later make goes on from the last saved part.
-DETAIL_PARTS ?= 20
-
 $(BUILD)/%/stamps/droute: FORCE $(BUILD)/%/global_route.odb flow/lme_engine/detail_route.tcl $(COMMON_TCL)
 	@$(backend_stamp)
 
 $(BUILD)/%/droute.odb: $(BUILD)/%/stamps/droute
-	@mkdir -p $(@D)/logs $(@D)/reports; \
-	for part in $$(seq 1 $(DETAIL_PARTS)); do \
-	  env $($*_env) $(backend_env) $(route_threads_$*) $(OPENROAD) flow/lme_engine/detail_route.tcl \
-	    > $(@D)/logs/droute.log 2>&1; \
-	  status=$$?; \
-	  cat $(@D)/logs/droute.log >> $(@D)/logs/droute_parts.log; \
-	  grep -E 'Number of violations|detailed route:|antenna' $(@D)/logs/droute.log | tail -n 3; \
-	  if [ $$status = 0 ]; then exit 0; fi; \
-	  if [ $$status != 3 ]; then tail -n 30 $(@D)/logs/droute.log; exit 1; fi; \
-	done; \
-	echo "detailed route: violations left after $(DETAIL_PARTS) parts"; exit 1
+	@$(call run_backend,flow/lme_engine/detail_route.tcl,droute,$(route_threads_$*))
+	@grep -E 'Number of violations|antenna' $(@D)/logs/droute.log | tail -n 3
 
 $(BUILD)/%/stamps/route: FORCE $(BUILD)/%/$$(route_input_$$*) $$(route_script_$$*) $(COMMON_TCL)
 	@$(backend_stamp)

@@ -1,5 +1,5 @@
-Runs 37 to 39: both levels rebuilt, a global route that leaves the detailed router room, and a detailed route in parts
-=====================================================================================================================
+Runs 37 to 39: both levels rebuilt, and a global route that leaves the detailed router room
+===========================================================================================
 
 The build folder of the earlier sessions was gone at the start of this one,
 so both levels were rebuilt from the committed files, from synthesis. Run 36's
@@ -90,7 +90,27 @@ The next iterations, against run 36's::
 After four iterations run 37's route stood at 905 violations in 81 minutes,
 where run 36's stood at 6,938 in 149 and reached 585 only after its tenth
 iteration. Of the 905, 117 were end-of-line keep-outs and 80 shorts on M4,
-and M6 had 31. ITER_STOP
+and M6 had 31.
+
+The route went on to 0 violations::
+
+   iteration   4    5    6    7   8   9   10  11
+   violations  272  147  47   18  6   5   5   0
+
+``detailed_route`` took 1 h 34 min 38 s of wall time for its twelve
+iterations (13 h 46 min of processor time, peak 31.5 GB), against run 36's
+5 h 14 min for 28, with 2,100,525 um of wire (M2 256,367, M3 328,002, M4
+415,061, M5 337,241, M6 469,610, M7 294,240) and 980,461 vias. So holding
+back part of M4 and M6 cut the detailed route to less than a third of its
+time, on a route that also carried 139 overflow.
+
+The database was lost. The engine's detailed route script was rewritten for
+a route in parts (below, since withdrawn) while this route ran, and the running session,
+evidently reading on in the new file after ``detailed_route`` returned, stopped
+with ``Error: detail_route.tcl, 41 can't read "channel": no such variable``
+before saving, and make deleted the target. The antenna check did not run,
+and this route was never timed. A stage's scripts are not to be edited
+while it runs.
 
 Run 39: two repair rounds
 -------------------------
@@ -156,16 +176,18 @@ database is gone.
 A detailed route in parts
 -------------------------
 
-A probe routed the tile's global route for three iterations
-(``-droute_end_iter 2``: 9,833, 1,395 and 1,086 violations), saved it, and
-routed the saved database again in a new session. Its first iteration ended
-at 1,189 violations in about a minute, so the router goes on from a saved
-route rather than starting again. The engine's detailed route stage now
-runs in parts (``flow/lme_engine/detail_route.tcl``): each part is a
-session that runs the router's first three iterations, saves its route with
-the stage's stamp and the violations left, and exits with status 3; make
-runs up to ``DETAIL_PARTS`` parts and a later make goes on from the last
-saved part. Below 2,000 violations a part runs the whole schedule. PARTS_TEST
+A route longer than a working session would survive its end if it could go
+on from a saved partial route. A probe routed the tile's global route for
+three iterations (``-droute_end_iter 2``: 9,833, 1,395 and 1,086
+violations) and saved it; a new session read it and routed again. Its first
+iteration ended at 1,189 violations in about a minute, which looked like
+going on. The engine's detailed route stage was rewritten to run in such
+parts (commit d702f42), and a test of the stage's script on the tile ran
+its first part (1,086 left, exit status 3), then resumed with the whole
+schedule: it stood at 1,189 after each of its first three iterations, 11 to
+14 minutes each, where the route in one session had gone from 1,086 to 23 in
+its next iteration. So the router read back from a saved route does not
+clear its violations, and the stage went back to a single session.
 
 Not run
 -------

@@ -35,6 +35,6 @@ run,level,stage reached,setup WNS ps,setup TNS ps,hold,overflow,DRC,cells,SLVT c
 34,lme_engine,"global route with the repair at its own parasitics in the route's session (0 overflow; 11 pins over the slew limit; 2,732 nets rerouted incrementally); detailed route started (bar +50 ps missed for the third time)",+36.7,0,+5.0,0,not run,59355,613,9934.3,engine_run34.rst
 35,lme_tile,"whole sign-off run again on the same build as run 30, with --record (SIGNOFF PASS, 27 passed)",+23.2,0,+3.4,0,0,26007,304,3377.1,engine_run34.rst
 36,lme_engine,"detailed route of run 34's global route (0 violations and 0 antenna violations after 28 iterations, 5 h 14 min on 14 threads); timed at extraction before the ECO; 776 slew violations found by the ECO's repair",+13.0,0,-41.5,0,0 router violations,,,,engine_run36.rst
-37,lme_engine,"global route with M4 and M6 held back 15% and 10% and one repair round (first route 0 overflow, +26.0 ps, hold -15.5 ps; after the repair's incremental route 139 overflow); its detailed route, started against the overflow rule as a measure, stood at 905 violations after four iterations in 81 min (run 36: 6,938 in 149) and was stopped",-84.9,-135.0,+4.2,139,not run,,,,engine_run37.rst
+37,lme_engine,"global route with M4 and M6 held back 15% and 10% and one repair round (first route 0 overflow, +26.0 ps, hold -15.5 ps; after the repair's incremental route 139 overflow); its detailed route, started against the overflow rule as a measure, reached 0 violations after 12 iterations in 1 h 35 min (run 36: 28 in 5 h 14 min) and its database was lost to an edit of the running script",-84.9,-135.0,+4.2,139,0 router violations (database lost),,,,engine_run37.rst
 38,lme_tile,"rebuilt from the committed files on a new machine, whole sign-off run (SIGNOFF PASS, 28 passed)",+23.2,0,+3.4,0,0,26007,304,3377.1,engine_run37.rst
 39,lme_engine,"global route with two repair rounds; the second round's incremental route left 157 overflow and the stage stopped (route kept aside, detailed route not run)",-39.9,-39.9,+5.0,157,not run,,,,engine_run37.rst

@@ -60,11 +60,12 @@ takes the detailed route to fill without the ECO.
 This session began without the build folder, so both levels were rebuilt from the committed files. The
 tile repeated run 30 exactly and its sign-off run again ended in SIGNOFF PASS (run 38). The engine's
 global route now holds back 15% of M4 and 10% of M6 for the detailed router (run 37): the detailed
-route of its route, run as a measure only since that route had overflow, stood at 905 violations after four iterations in 81 minutes, where run 36's stood at 6,938 after
-149. Its route repair now runs two rounds (run 39), since one round's incremental route left 139
+route of its route, run as a measure only since that route had overflow, reached 0 violations after 12
+iterations in 1 h 35 min, against run 36's 28 in 5 h 14 min. Its database was lost before it was saved,
+because the stage's script was rewritten while it ran. Its route repair now runs two rounds (run 39), since one round's incremental route left 139
 overflow and -84.9 ps on three broadcast pins of tile 3; the second round's incremental route still left
-157 overflow (one track over in each gcell, most on M3) and -39.9 ps, so the stage stopped. The engine's detailed route now runs in parts, each a session that
-saves its route, so that a later make goes on from the last part. Run 39's route has not been routed in
+157 overflow (one track over in each gcell, most on M3) and -39.9 ps, so the stage stopped. A detailed route in parts, each saving its route for the next, was
+tried on the tile and withdrawn: the router read back from a saved route did not lower its count. Run 39's route has not been routed in
 detail, and fill, the final stage, GDS and a sign-off run have not been made since run 27, whose
 sign-off figures below are still the engine's latest. The figures below come from the runs named, at the commit named (run numbers
 refer to runs/runs.csv; CI means a `make ci` run from a clean clone).
@@ -98,7 +99,7 @@ fault (the reset synchroniser at the far edge), mended in the floorplan with no 
 | engine setup slack, SS, at global-route parasitics after the route repair | at least 0 (+50 ps to start the detailed route) | +36.7 ps (TNS 0), `code_valid` into `u_code_in.chunk[5]`; hold +5.0 ps at FF; 11 pins over the slew limit (worst 398 ps); 1,669 cells added or resized, 2,732 nets rerouted | run 34, 67da6a4 (runs/engine_run34.rst) |
 | engine global route overflow | 0 | 0 (22.1% of resources), one route with resistance-aware layers | runs 33 and 34, 070bea2 and 67da6a4 |
 | engine global route, M4 and M6 held back 15% and 10% | 0 overflow | first route 0 overflow (23.51% of resources), setup +26.0 ps, hold -15.5 ps; after one repair round 139 overflow and -84.9 ps on three broadcast pins of tile 3 | run 37, 892cabd and fd8633c (runs/engine_run37.rst) |
-| engine detailed route, first four iterations | | 29,004, 7,474, 6,581 and 905 violations in 81 min on 14 threads (run 36: 43,617 to 6,938 in 149 min) | run 37's route, fd8633c |
+| engine detailed route with M4 and M6 held back | 0 violations | 0 violations after 12 iterations in 1 h 35 min on 14 threads (run 36: 28 in 5 h 14 min), on a route with 139 overflow; the database was lost before saving (an edit of the running script), so it was not timed | run 37's route, fd8633c |
 | engine global route, two repair rounds | 0 overflow, +50 ps to start the detailed route | setup -39.9 ps (one endpoint), hold +5.0 ps, 157 overflow left by the incremental route; stage stopped | run 39, 7590316 |
 | engine detailed route | 0 violations | 0 violations and 0 antenna violations after 10 iterations, 1 h 21 min on 14 threads; the SRAMs moved 12 nm onto the M4 tracks first | run 27, 664aa15 |
 | engine detailed route, run 34's global route | 0 violations | 0 violations and 0 antenna violations after 28 iterations, 5 h 14 min on 14 threads; 2,006,012 um of wire | run 36, ca5d7c0 (runs/engine_run36.rst) |
@@ -148,9 +149,7 @@ own-checks`). It takes hours; `make signoff SIGNOFF_FLAGS=--record` also writes 
 runs/signoff.csv. `build/` holds every result and is never committed. The engine's global route stage
 (`make engine-global-route`) repairs at the route's own parasitics and routes the changed nets again in
 the same session. The engine's detailed route
-(`make engine-droute`) runs in parts of three router iterations, each a session that saves its route
-(`build/lme_engine/droute_partial.odb`), and a later make goes on from the last part made from the same
-inputs. It is followed in the chain by its timing ECO (`make engine-eco`, whose result is the
+(`make engine-droute`) is followed in the chain by its timing ECO (`make engine-eco`, whose result is the
 engine's `route.odb` that fill reads), and `make engine-picture` draws the routed engine for runs/. `ENGINE_ECO=0` takes the detailed route to
 fill without the ECO. `make handoff` collects both levels' views for chip
 integration into `build/handoff/` with a manifest and reads them back (doc/integration.rst).
