@@ -1,20 +1,26 @@
-# Engine timing ECO on the detailed route, the last stage before fill
+# Engine hold ECO on the detailed route, the last stage before fill
 #
-# The routed design is repaired once more at its extracted parasitics, and
-# only the nets that the repair touches are routed again: global route in its
+# The routed design is timed at its extracted parasitics, and each endpoint
+# that misses hold at FF gets delay cells in front of its own pin
+# (insert_buffer -load_pins), so that nothing else on its net is slowed. Only
+# the nets that this touches are routed again: global route in its
 # incremental mode for them, their old wires taken off, and a detailed route
-# that routes them and keeps every other wire. Run 27's ECO routed the whole
-# design globally again and restored the untouched nets' guides; its detailed
-# route counted 868,014 violations at 20% of the first iteration and was
-# stopped (runs/engine_run27.rst). With nothing to repair, the detailed route
-# passes through unchanged.
+# that routes them and keeps every other wire. With nothing to mend, the
+# detailed route passes through unchanged.
 #
-# The repair reads the routed design's extracted parasitics. The global
-# route's estimate from the stored guides gave no true view here: on run 27's
-# routed database it missed routes to pins (EST-0026), read -289.8 ps where
-# extraction reads -437.2 ps, and stopped the repair with RSZ-0074 (a route
-# to 2 of a net's 3 pins). The routed slack after the ECO is reported from
-# extraction at the final stage.
+# Why delay cells by hand and not the resizer: on the routed tile read back,
+# repair_timing stopped with RSZ-0074 (a global route to 1 of a net's 2 pins)
+# and resizing alone crashed in the global router's callback
+# (runs/engine_run37.rst). Run 36's ECO with repair_design, repair_timing and
+# repair_hold changed 1,170 cells and 2,286 nets, and its detailed route
+# counted 741,411 violations at 20% of its first iteration and was stopped
+# (runs/engine_run36.rst). A probe of this form on the routed tile (40 delay
+# cells on scan inputs, 80 nets) routed in four iterations (277, 207, 207, 0
+# violations; 41 min on 4 threads) and moved setup by 0.3 ps
+# (runs/engine_run40.rst).
+#
+# Setup and slew are left as routed, and a delay cell goes only where the
+# endpoint's setup slack allows it (below).
 
 source flow/common/open.tcl
 source flow/lme_engine/incremental.tcl
@@ -37,9 +43,9 @@ dont_use_cells
 source flow/lme_engine/grt_layers.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Each net's pins, so that the nets that the repair touches can be found
-# after it
+# Each net's pins, so that the nets that the ECO touches can be found after it
 proc net_key {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -65,12 +71,77 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 global_route -start_incremental -congestion_iterations 5 -allow_congestion -verbose
-repair_design -max_wire_length 150 -slew_margin 20
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence $::env(REPAIR_MOVES)
-repair_hold
-source flow/lme_engine/scan_hold.tcl
 
-# Only new and changed cells move in legalisation
+# Delay cell for a hold miss of a given size (ps), smallest first
+proc delay_cell {miss} {
+  if {$miss <= 10.0} {
+    return HB1xp67_ASAP7_75t_L
+  } elseif {$miss <= 20.0} {
+    return HB2xp67_ASAP7_75t_L
+  } elseif {$miss <= 30.0} {
+    return HB3xp67_ASAP7_75t_L
+  }
+  return HB4xp67_ASAP7_75t_L
+}
+
+# A delay cell goes only where the endpoint's setup slack at SS (ps) keeps
+# this guard beyond three times the hold miss at FF, taken as the most that
+# the cell can add at SS
+set guard 20.0
+set margin $::env(HOLD_MARGIN)
+set inserted 0
+set skipped [dict create]
+foreach cell {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L} {
+  unset_dont_use [get_lib_cells $cell]
+}
+# Each pass gives every endpoint still short of the margin one delay cell;
+# the next pass times them again. The endpoints are listed before any cell
+# goes in, since the paths do not outlive a change of the netlist.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$margin - 0.001}]] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      lappend misses [list [get_full_name $pin] [expr {$margin - [get_property $path slack]}]]
+    }
+  }
+  # Setup slack is read only once the hold paths are listed: reading it
+  # times the design again and frees them (a crash in a probe)
+  set count 0
+  foreach miss $misses {
+    lassign $miss name short
+    if {[dict exists $skipped $name]} {
+      continue
+    }
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup < $guard + 3.0 * $short} {
+      dict set skipped $name $setup
+      continue
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell [delay_cell $short] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ecohold_$inserted -net_name ecohold_net_$inserted
+    incr inserted
+    incr count
+  }
+  puts "eco: hold pass $pass, [llength $misses] endpoints under the margin, $count delay cells"
+  if {!$count} {
+    break
+  }
+}
+foreach cell {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L} {
+  set_dont_use [get_lib_cells $cell]
+}
+puts "eco: $inserted delay cells; [dict size $skipped] endpoints left for setup:"
+dict for {name setup} $skipped {
+  puts "eco:   $name setup slack $setup"
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Only new cells move in legalisation
 set changed_insts [legalize_changed]
 
 # A net is touched where its pins changed, or where a cell on it was added,
@@ -104,7 +175,7 @@ puts "eco: $changed_insts cells added, resized or moved; $touched nets routed ag
 # on run 36's detailed route the call ran over an hour without ending, and a
 # probe with 5 rounds and -allow_congestion ended in 71 s with 2,536 left
 # (runs/engine_run36.rst). The detailed router clears such crowding locally.
-global_route -end_incremental -resistance_aware -congestion_iterations 5 -allow_congestion -verbose
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose
 
 # The detailed route of an ECO can stop with DRT-1231 (a pin without an
 # access point) on nets that the ECO did not touch ('signoff help closing',

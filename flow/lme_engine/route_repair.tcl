@@ -27,13 +27,22 @@ source flow/lme_engine/incremental.tcl
 set spef_prefix $build/reports/route_repair
 set margin 80
 
-# Two rounds, each repairing at the parasitics of the route before it. The
-# repair cannot reach the 80 ps margin on a few paths (code_valid into
-# u_code_in.chunk: a 420 ps input budget, then five gates, all SLVT
-# already). Run 37's first round ended at +33.5 ps before its incremental
-# route, which then left 139 overflow and read -84.9 ps on three broadcast
-# pins of tile 3 and 34 pins over the slew limit; the second round repairs
-# those few nets.
+# One round repairs at the first route's parasitics, and routes again, in
+# the router's incremental mode, the nets that it changed. Run 37's round
+# (1,943 slew buffers, 395 hold buffers, 2,848 cells) ended at +33.5 ps before
+# that route, which then left 139 overflow (one track over in each gcell,
+# M3 74, M5 25, M6 17, M4 14, M7 9) and read -84.9 ps on three broadcast pins
+# of tile 3 (runs/engine_run37.rst). The incremental route reroutes only the
+# nets that the repair changed, so it cannot move others out of the way.
+# Tried and withdrawn:
+# - a second round at the incremental route's parasitics (run 39): 72 cells
+#   more, 157 overflow, -39.9 ps;
+# - a whole route again after the round (run 40): after 18 extra iterations
+#   of 2 to 3 minutes, the 19th ran over 16 minutes in the router's 3-D maze
+#   route (gdb: FastRouteCore::mazeRouteMSMDOrder3D) and was stopped.
+# Run 37's detailed route of such a route (139 overflow) ended with 0
+# violations after 12 iterations in 1 h 35 min, so the stage accepts up to
+# max_overflow of it, reports it, and stops beyond that (below).
 #
 # Run 36's route read 11 pins over the slew limit here and 776 at extraction
 # after its detailed route, so slew and capacitance keep a wider margin than
@@ -43,36 +52,57 @@ set margin 80
 # minutes on run 37's first try, so it gets the first route's 30. It writes
 # its congestion report to the first route's file, which global_route.tcl
 # has checked and removed.
-proc repair_round {round} {
-  global build spef_prefix margin congestion_report
-  estimate_parasitics -global_routing -spef_file $spef_prefix.spef
-  read_route_parasitics $spef_prefix
-  record_placement
-  global_route -start_incremental
-  repair_design -max_wire_length 150 -slew_margin 30 -cap_margin 20
-  repair_timing -setup -setup_margin $margin -sequence $::env(REPAIR_MOVES)
-  repair_hold
-  source flow/lme_engine/scan_hold.tcl
-  set changed [legalize_changed]
-  file delete $congestion_report
-  global_route -end_incremental -resistance_aware -congestion_iterations 30 -allow_congestion -verbose
-  estimate_parasitics -global_routing
-  puts "route repair $round: $changed cells added or resized, their nets routed again"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  foreach corner {SS FF} {
-    file delete ${spef_prefix}_$corner.spef
-  }
+set max_overflow 200
+
+estimate_parasitics -global_routing -spef_file $spef_prefix.spef
+read_route_parasitics $spef_prefix
+record_placement
+global_route -start_incremental
+repair_design -max_wire_length 150 -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin $margin -sequence $::env(REPAIR_MOVES)
+repair_hold
+source flow/lme_engine/scan_hold.tcl
+set changed [legalize_changed]
+file delete $congestion_report
+global_route -end_incremental -resistance_aware -congestion_iterations 30 -allow_congestion -verbose
+estimate_parasitics -global_routing
+puts "route repair: $changed cells added or resized, their nets routed again"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner {SS FF} {
+  file delete ${spef_prefix}_$corner.spef
 }
 
-repair_round 1
-repair_round 2
-
-# A route with overflow is kept aside for study and stops the stage
+# The overflow that the incremental route leaves, summed over the gcell
+# edges of its report; a line that does not parse stops the stage
+set overflow 0
+set worst 0
 if {[file exists $congestion_report]} {
+  set channel [open $congestion_report]
+  set text [read $channel]
+  close $channel
+  set edges 0
+  foreach line [split $text "\n"] {
+    if {![string match "*congestion information:*" $line]} {
+      continue
+    }
+    if {![regexp {(?:overflow|congestion):(-?[0-9]+)} $line -> over]} {
+      error "unparsed line in $congestion_report: $line"
+    }
+    incr edges
+    incr overflow $over
+    set worst [expr {max($worst, $over)}]
+  }
+  if {!$edges} {
+    error "$congestion_report lists no congested gcell"
+  }
+  file copy -force $congestion_report $build/reports/congestion_repair.rpt
+}
+puts "route repair: overflow $overflow, at most $worst tracks over in a gcell edge"
+if {$overflow > $max_overflow} {
   save_checkpoint global_route_overflow
-  error "route repair's incremental route left overflow, listed in $congestion_report"
+  error "route repair's incremental route left $overflow overflow, over $max_overflow"
 }
 
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
