@@ -76,3 +76,63 @@ miss, up to four passes), only where its setup slack keeps 20 ps beyond three
 times the miss; setup and slew are left as routed. The loop was tried on
 the routed tile at placement parasitics with a 12 ps margin (1,353 cells in
 two passes, hold +12.0 ps); it has not yet run on the engine.
+
+Where the code buffer entries' hold stands at global route
+----------------------------------------------------------
+
+Run 36 missed hold at FF by 41.5 ps at extraction on the code buffer
+entries' scan inputs (464 endpoints), where its global route had read
++5.0 ps. A probe on run 37's global route (read back; its estimate from the
+stored guides repeats the stage's figures, -84.9 ps and +4.2 ps) lists the
+hold slack at FF of all 2,048 entries' scan inputs::
+
+   slack at FF (ps)   5-10  10-15  15-20  20-25  25-30  30-35  35-40  40-45  45-50  50-55
+   entries              92     89    467    227    126     99    222    472    218     26
+
+and their worst paths. The worst,
+``u_code_in.g_buffer[1].entry_data[200]``'s scan input at +5.1 ps, is
+launched by ``entry_data[91]`` of the same buffer with no cell between
+``QN`` and ``SI`` (32.7 ps), and the two flops sit on different clock
+gates' branches (``g_entry[1]`` launches at 331.5 ps, ``g_entry[0]``
+captures at 378.4 ps, with 31.7 ps of reconvergence pessimism). Run 36's
+worst at extraction, ``g_buffer[3].entry_data[253]``, is launched by
+``u_psum.store_carried[95]`` on the register tree (``clk_regs``, clock at
+332.7 ps) and captured on ``g_buffer[3].g_entry[0]``'s branch of the main
+tree (373.0 ps), with only 6.8 ps of common path; it reads +19.4 ps here.
+So the scan chains cross from one clock branch to another, and such a hold
+check rests on the difference of two long branches (about 330 ps each),
+which moves when the clock nets are routed in detail. The routed figures
+follow below.
+
+M3 held back less (probe, for the next route)
+---------------------------------------------
+
+Most of the incremental route's overflow was on M3 (74 of 139), the one
+layer whose adjustment had not been revisited. A probe of the whole global
+route stage from run 37's repair database, with M3's adjustment at 0.3 in
+place of 0.4 and all else as committed (2 threads, beside the detailed
+route):
+
+====================================  ==============  ==============
+                                      M3 0.4 (run 37)  M3 0.3 (probe)
+====================================  ==============  ==============
+first route: extra iterations          11              12
+first route: setup / hold (ps)         +26.0 / -15.5   +18.3 / -15.3
+repair: slew buffers / hold buffers    1,943 / 395     2,111 / 401
+cells added or resized                 2,848           3,020
+incremental route: overflow            139             14
+after it: setup / hold (ps)            -84.9 / +4.2    +28.3 / +5.1
+after it: TNS (ps)                     -135.0          0
+====================================  ==============  ==============
+
+With M3 at 0.3 the incremental route left 14 overflow (M3 8, M6 4, M5 1,
+M7 1; at most one track over in a gcell edge) and no setup miss. The probe
+then stopped on its own overflow check: the check looked for the lines
+``congestion information:``, and this version of the router writes
+``comment: capacity:17 usage:18 overflow:1``, so it found none and, as it
+should, stopped rather than pass. The check now reads those lines; on this
+report it sums 14, the router's own total, and it stops on a line that does
+not parse and on a report without such lines (both tried). The probe's
+database was not saved. M3 at 0.3 goes into the next rebuild of the engine's
+global route; it was left out of this session's chain, since changing it
+reroutes the engine's global route before the sign-off run.

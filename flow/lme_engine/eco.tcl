@@ -69,6 +69,10 @@ puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_checks -path_delay min -scenes FF -group_path_count 500 -endpoint_path_count 1 -format end -digits 1 \
+  > $build/reports/eco_hold_endpoints.txt
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $build/reports/eco_hold_paths.txt
 
 global_route -start_incremental -congestion_iterations 5 -allow_congestion -verbose
 

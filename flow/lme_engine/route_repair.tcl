@@ -75,7 +75,9 @@ foreach corner {SS FF} {
 }
 
 # The overflow that the incremental route leaves, summed over the gcell
-# edges of its report; a line that does not parse stops the stage
+# edges of its report (lines such as "comment: capacity:17 usage:18
+# overflow:1"); a line that does not parse stops the stage, and so does a
+# report without such lines
 set overflow 0
 set worst 0
 if {[file exists $congestion_report]} {
@@ -84,7 +86,7 @@ if {[file exists $congestion_report]} {
   close $channel
   set edges 0
   foreach line [split $text "\n"] {
-    if {![string match "*congestion information:*" $line]} {
+    if {![string match "*capacity:*usage:*" $line]} {
       continue
     }
     if {![regexp {(?:overflow|congestion):(-?[0-9]+)} $line -> over]} {
