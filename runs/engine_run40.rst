@@ -136,3 +136,136 @@ not parse and on a report without such lines (both tried). The probe's
 database was not saved. M3 at 0.3 goes into the next rebuild of the engine's
 global route; it was left out of this session's chain, since changing it
 reroutes the engine's global route before the sign-off run.
+
+The detailed route (run 41)
+---------------------------
+
+``make engine-droute ENGINE_DETAIL_THREADS=14`` on run 37's global route
+repeated run 37's detailed route exactly (29,004, 7,474, 6,581, 905, 272,
+147, 47, 18, 6, 5, 5, 0 violations; 2,100,525 um of wire, 980,461 vias)::
+
+   [INFO DRT-0267] cpu time = 15:28:19, elapsed time = 01:27:56, memory = 24607.12 (MB), peak = 32425.77 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+Its extraction (the flow's own, both corners, in the ECO stage) read::
+
+   eco: before repair
+   worst slack max -190.6
+   worst slack min -34.0
+   tns max -585.7
+
+So the three broadcast pins of tile 3 that read -84.9 ps at global route
+lost a further 105.7 ps in the detailed route; hold lost 38.2 ps at its
+worst.
+
+Hold from global route to extraction
+------------------------------------
+
+The same probe at extraction of this route (``droute.odb``) gives, for the
+2,048 code buffer entries' scan inputs, a mean change of -0.1 ps from global
+route, only five entries more than 20 ps worse, and three under 0 (the
+worst ``g_buffer[3].entry_data[253]`` at -34.0 ps, then -5.3 and
+-0.1 ps). That worst path at FF, at global route and at extraction:
+
+=====================================  ============  ==========
+``entry_data[253]/SI``, FF              global route  extraction
+=====================================  ============  ==========
+launch clock at ``store_carried[95]``    332.7         306.5
+``QN`` to ``SI``                          60.9          49.1
+capture clock at ``entry_data[253]``     373.0         373.7
+reconvergence pessimism                   6.8           6.0
+slack (ps)                              +19.4         -22.2
+=====================================  ============  ==========
+
+(-22.2 ps is the FF scene's figure; -34.0 ps is the worst over both
+corners.) The launching register tree (``clk_regs``) arrives 26.2 ps
+earlier at extraction, stage by stage (its leaf buffer 51.1 to 42.9 ps,
+the clock port's net 17.8 to 12.5 fF), while the main tree's branch that
+captures is unchanged. The global route's estimate thus reads more
+capacitance on the clock nets than extraction does (the clock nets are
+routed with double spacing, which the per-layer estimate does not see), and
+where a scan chain or a data path crosses from one tree to another, the
+trees' difference moves by tens of ps after the detailed route. The ECO's
+hold endpoints at extraction (``reports/eco_hold_endpoints.txt``) are
+mostly the partial-sum unit's scan inputs (``collected``, ``g_queue``) and
+the partial-sum SRAMs' ``wd_in`` pins, not the code buffer entries that
+run 36 missed.
+
+The ECO on the engine
+---------------------
+
+The rewritten ECO stage (``make engine-route ENGINE_ECO=1``) ran on this
+route: 412 delay cells in its first pass and 1 in its second, no endpoint
+held back by its setup guard, hold +5.0 ps at its estimate, 413 cells and
+756 nets to route again, 753 of them rerouted by the incremental global
+route (7 overflow). Its detailed route then read all 1,004,001 guides and
+counted 775,243 violations at 20% of its first iteration and 2,546,065 at
+30%, with ``marker bloat 4x width but could not find two grids to add
+marker cost`` on M3 near (176.5, 136.2) um (nets ``_06507_``,
+``_06539_``, ``_06390_``), at 39 GB of the machine's 47. It was stopped.
+That is run 36's ECO again (741,411 at 20%), where the tile's ECO of the
+same form counted 277 at the end of its first iteration. So on the engine,
+the detailed router read back from its own route meets a fault that the
+tile does not show; which one was not found. The sign-off run below went
+on without the ECO (``ENGINE_ECO=0``).
+
+The sign-off run (run 41)
+-------------------------
+
+``make signoff ENGINE_ECO=0 SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` at
+commit aa2959c, on the detailed route above (``build/signoff/summary.txt``)::
+
+   signoff-build        pass    550 s
+   signoff-lme_tile     pass    250 s
+   signoff-lme_engine   FAIL   5299 s
+   signoff-scan         FAIL    556 s
+   signoff-xcheck       FAIL      2 s
+   signoff-flat         FAIL    589 s
+   signoff-checks       FAIL    659 s
+
+The tile: ``SIGNOFF PASS lme_tile: 27 passed`` (setup +23.2 ps, hold
++3.4 ps, 24.424 mW; run 42 in runs/runs.csv). The engine::
+
+   SIGNOFF FAIL lme_engine (not signed off): 23 passed; failed: rtl, drc, clocks, record; open: ir, slack, electrical
+
+rtl, drc, clocks and record failed only on their stale pending rows
+(``fail pending/*: nothing fails under the pending row ...: remove the
+row``): each check's own items passed (rtl 6 of 7, drc 3 of 4 on 331 of
+1,653 windows, clocks 16 of 17, and the record wrote 15 figures). Those four
+rows are removed. So the grid's M5-to-M8 stacks are DRC-clean in the windows
+run, the rtl check passes on a routed netlist, and the port registers and
+clock slew meet their bounds; grid, lvs, crossings, power, placement,
+parasitics, corners, constrained, exceptions, sdc, macros and routing
+passed. What stays open:
+
+- slack: setup -190.6 ps at SS (8 of 36,549 endpoints, broadcast pins of
+  tiles 3 and 0); hold -22.2 ps at FF (126 endpoints) and -34.0 ps at SS,
+  worst into ``g_buffer[3].entry_data[253]/SI``;
+- electrical: 98 pins over the slew limit at SS (worst ``wire48614/A``
+  1.047 ns) and 4 over the capacitance limit, on the same broadcast nets;
+- ir: 6.07% on VDD and 5.41% on VSS at the top (place28634 near
+  (309.6, 205.5) um). The own check reads the same 6.07% (``ir_top``) and
+  passes the stacked tile figures (2.48% and 2.39% against 3%).
+
+Workload power 377.18 mW, wire 2,100,525 um, 60,339 cells (619 SLVT),
+10,136.5 um2 of standard cells.
+
+The project's own parts:
+
+- signoff-flat: hold misses at FF as above (-22.2 ps at the whole level,
+  -10.9 ps into the tiles in shift mode).
+- signoff-checks: ``ir_top`` fails (6.07%); the rest of the own checks pass.
+- signoff-scan: the tile's shift run passes; the engine's routed netlist
+  fails on chain 38 (1,653 flops, 856 of 1,670 bits wrong from cycle
+  1,655). Not looked into in this session.
+- signoff-xcheck: the four-state check itself passes (``XCHECK PASS``); its
+  self-test on a seeded bad input fails, because the line that it deletes
+  from ``rtl/lme_psum.sv`` (``fifo_count <= '0;``) is no longer in the RTL,
+  so the test no longer makes its bad input. A listed miss, not mended here.
+
+Next, in order: M3 held back 0.3 in the engine's global route (the probe
+above); the engine's ECO fault in the detailed router; a hold margin for
+paths between the register tree and the main tree, whose difference moves
+after the detailed route; the scan chain 38 failure; the xcheck self-test's
+bad input; the top's IR drop.

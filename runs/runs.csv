@@ -38,3 +38,6 @@ run,level,stage reached,setup WNS ps,setup TNS ps,hold,overflow,DRC,cells,SLVT c
 37,lme_engine,"global route with M4 and M6 held back 15% and 10% and one repair round (first route 0 overflow, +26.0 ps, hold -15.5 ps; after the repair's incremental route 139 overflow); its detailed route, started against the overflow rule as a measure, reached 0 violations after 12 iterations in 1 h 35 min (run 36: 28 in 5 h 14 min) and its database was lost to an edit of the running script",-84.9,-135.0,+4.2,139,0 router violations (database lost),,,,engine_run37.rst
 38,lme_tile,"rebuilt from the committed files on a new machine, whole sign-off run (SIGNOFF PASS, 28 passed)",+23.2,0,+3.4,0,0,26007,304,3377.1,engine_run37.rst
 39,lme_engine,"global route with two repair rounds; the second round's incremental route left 157 overflow and the stage stopped (route kept aside, detailed route not run)",-39.9,-39.9,+5.0,157,not run,,,,engine_run37.rst
+40,lme_engine,"global route with a whole route after one repair round; stopped in the whole route's 19th extra iteration (3-D maze route, over 16 min); no database",-84.9,-135.0,+4.2,139 (before the whole route),not run,,,,engine_run40.rst
+41,lme_engine,"detailed route of run 37's global route (0 violations, 0 antenna violations, 1 h 28 min on 14 threads), no ECO (its detailed route counted 2,546,065 violations at 30% of its first iteration and was stopped), fill, GDS, views and a whole sign-off run",-190.6,-585.7,-34.0,139,SIGNOFF,60339,619,10136.5,engine_run40.rst
+42,lme_tile,"whole sign-off run again on the same build, in run 41's make signoff (SIGNOFF PASS, 27 passed, --record)",+23.2,0,+3.4,0,0,26007,304,3377.1,engine_run40.rst
