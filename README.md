@@ -57,17 +57,7 @@ this version of the tools: in the router's own session and read back it stops wi
 alone crashes in the global router's callback (runs/engine_run37.rst). `make ... ENGINE_ECO=0` therefore
 takes the detailed route to fill without the ECO.
 
-This session began without the build folder, so both levels were rebuilt from the committed files. The
-tile repeated run 30 exactly and its sign-off run again ended in SIGNOFF PASS (run 38). The engine's
-global route now holds back 15% of M4 and 10% of M6 for the detailed router (run 37): the detailed
-route of its route, run as a measure only since that route had overflow, reached 0 violations after 12
-iterations in 1 h 35 min, against run 36's 28 in 5 h 14 min. Its database was lost before it was saved,
-because the stage's script was rewritten while it ran. Its route repair now runs two rounds (run 39), since one round's incremental route left 139
-overflow and -84.9 ps on three broadcast pins of tile 3; the second round's incremental route still left
-157 overflow (one track over in each gcell, most on M3) and -39.9 ps, so the stage stopped. A detailed route in parts, each saving its route for the next, was
-tried on the tile and withdrawn: the router read back from a saved route did not lower its count. Run 39's route has not been routed in
-detail, and fill, the final stage, GDS and a sign-off run have not been made since run 27, whose
-sign-off figures below are still the engine's latest. The figures below come from the runs named, at the commit named (run numbers
+The latest engine run is run 41 (commit aa2959c, runs/engine_run40.rst): run 37's global route (one repair round, 139 overflow) routed in detail with 0 violations and 0 antenna violations in 1 h 28 min, then fill, GDS, views and one whole `make signoff ENGINE_ECO=0 SIGNOFF_FLAGS=--record`. The tile passed again (SIGNOFF PASS, 27 passed). The engine ended in SIGNOFF FAIL with 23 checks passed: rtl, drc (331 of 1,653 windows), clocks and record passed on their own items and failed only on stale pending rows, which are now removed; slack, electrical and ir stay open in signoff/pending: setup -190.6 ps at SS on eight table broadcast pins of tiles 3 and 0, hold -22.2 ps at FF (126 endpoints), 98 pins over the slew limit on the same broadcast nets, and a static drop of 6.07% at the top. Of the project's own parts, the engine's scan shift run fails on chain 38, the four-state check's self-test no longer makes its bad input, flat timing shows the same hold misses, and the own IR check reads the same 6.07%. The engine's ECO (delay cells in front of each hold endpoint), which routed clean on the tile in 41 min, counted 2.5 million router violations at 30% of its first iteration on the engine and was stopped. A whole route after the repair hung in the router (run 40). A probe with M3 held back 0.3 in place of 0.4 left 14 overflow and read +28.3 ps and +5.1 ps after the repair (against 139 and -84.9 ps); it is the next route. The figures below come from the runs named, at the commit named (run numbers
 refer to runs/runs.csv; CI means a `make ci` run from a clean clone).
 
 The RTL is frozen at commit 027767c: `rtl/` has not changed since, and a change from here on is an ECO
@@ -104,23 +94,23 @@ fault (the reset synchroniser at the far edge), mended in the floorplan with no 
 | engine detailed route | 0 violations | 0 violations and 0 antenna violations after 10 iterations, 1 h 21 min on 14 threads; the SRAMs moved 12 nm onto the M4 tracks first | run 27, 664aa15 |
 | engine detailed route, run 34's global route | 0 violations | 0 violations and 0 antenna violations after 28 iterations, 5 h 14 min on 14 threads; 2,006,012 um of wire | run 36, ca5d7c0 (runs/engine_run36.rst) |
 | engine slack at extraction, routed, before the ECO | at least 0 | setup +13.0 ps at SS (TNS 0), `u_code_in.chunk[5]`; hold -41.5 ps at FF (464 endpoints), code buffer entries' scan inputs | run 36, ca5d7c0 |
-| engine setup slack, SS, routed | at least 0 | -437.2 ps (TNS -10,911.6 ps, 154 endpoints), table broadcast into tile 7; `scan_out[38]` -37.0 ps on its port budget | run 27 sign-off, 5bf1293 |
-| engine hold slack, FF, routed | at least 0 | -56.4 ps (455 endpoints), code buffer entries | run 27 sign-off, 5bf1293 |
+| engine setup slack, SS, routed | at least 0 | -190.6 ps (TNS -585.7 ps, 8 of 36,549 endpoints), broadcast pins of tiles 3 and 0 | run 41 sign-off, aa2959c |
+| engine hold slack, FF, routed | at least 0 | -22.2 ps (126 endpoints), `g_buffer[3].entry_data[253]/SI` launched from the register tree; -34.0 ps at SS | run 41 sign-off, aa2959c |
 | engine timing ECO on the routed database | | setup -437.2 to -80.2 ps and hold -71.0 to -43.8 ps at extraction before rerouting; its detailed route stopped at 868,014 violations, not in the chain | run 27, 5bf1293 |
-| engine clock at ports | port registers within 46.9 ps of the mean | up to 135.5 ps (264 of 2,626 port registers over) at SS | run 27 sign-off, 5bf1293 |
-| engine electrical | within Liberty and SDC limits | 1,805 pins over the slew limit (worst 1.355 ns against 0.32 ns), 40 over the capacitance limit, at SS | run 27 sign-off, 5bf1293 |
-| engine DRC, LVS | clean | DRC: 362 M6.W.2 and 15,370 V6.S.1-2-3 at the core grid's M5-to-M8 stacks (331 of 1,653 windows run); LVS pass | run 27 sign-off, 5bf1293 |
+| engine clock at ports | port registers within 46.9 ps of the mean | clocks check's items pass (16 of 17; the 17th was the stale pending row) | run 41 sign-off, aa2959c |
+| engine electrical | within Liberty and SDC limits | 98 pins over the slew limit at SS (worst 1.047 ns against 0.32 ns), 4 over the capacitance limit | run 41 sign-off, aa2959c |
+| engine DRC, LVS | clean | DRC items pass on 331 of 1,653 windows; LVS pass | run 41 sign-off, aa2959c |
 | engine flat timing across the levels | at least 0 | SS func setup -756.3 ps flat (-437.2 ps against the tile's views), FF hold -47.2 ps (func) and -64.1 ps (shift); tile 5's registers +57.8 ps from the top's mean (bound 46.9 ps) | run 27, `make sta-flat` (runs/flat_timing.rst) |
 | tile outline | 1.5:1, 52% start | 97.20 x 64.80 um, 51.9% | run 20, 4b177d9 |
 | engine outline | 2:1 | 561.60 x 280.80 um | run 22, 0179999 |
 | SLVT share | at most 28% a level | 1.17% tile (run 20); 1.27% engine routed, 672 of 52,968 cells (run 27) | runs 20 and 27 |
-| scan shift through every chain | pass | tile pass (routed netlist, 4833054); engine pass on its routed netlist, 40 chains, 35,100 flops (run 27) | runs/scan_shift.rst |
+| scan shift through every chain | pass | tile pass; engine routed netlist fails on chain 38 (856 of 1,670 bits wrong from cycle 1,655), not yet looked into (run 27 passed, 40 chains) | run 41, `make signoff`, aa2959c |
 | four-state reset check | no unknown control output | pass | `make -f tests/xcheck/xcheck.mk xcheck`, 027767c |
-| engine rtl check (register proof) | pass | pass on the synthesized netlist after synthesis keeps the builder's arrays and equal registers apart (33,869 cells); the routed database predates the fix | runs/engine_rtl_check.rst |
+| engine rtl check (register proof) | pass | items pass on the routed netlist (6 of 7; the 7th was the stale pending row) | run 41 sign-off, aa2959c |
 | engine mutants, second draw (`--seed 2`) | | 28 of 30, 20 of 20 with the one-cycle reset and codebook tests (18 of 20 before) | run `so_mut_seed2_after`, dcc2fe4 (runs/bench_mutants.rst) |
-| engine whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 passed, failed rtl, structure, crossings, ir, drc, slack, clocks, electrical and record; structure and crossings pass (`--only`) with the configuration of e0e869a, the other seven stand in signoff/pending | run 27, 5bf1293 |
-| engine power, workload at TT | | 369.9 mW, with the eight tiles at 24.31 mW each and a clock of 16.1 mW | run 27 sign-off, 5bf1293 |
-| engine static IR drop | at most 2.0% | 19.5% on VDD, 27.0% on VSS, worst inside the codebook SRAM | run 27 sign-off, 5bf1293 |
+| engine whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; rtl, drc, clocks and record failed only on stale pending rows (removed); slack, electrical and ir open | run 41, aa2959c (runs/engine_run40.rst) |
+| engine power, workload at TT | | 377.18 mW | run 41 sign-off, aa2959c |
+| engine static IR drop | at most 2.0% | 6.07% on VDD, 5.41% on VSS at the top; stacked at the tiles 2.48% and 2.39% (own check, limit 3%) | run 41 sign-off and `make own-checks`, aa2959c |
 | engine grid's drop before placement (own stage, `make engine-grid-ir`) | at most 2.0% | SRAMs 1.44%, tiles 1.60%, top cells 1.86% (passes; run 28's grid: tiles 4.21%) | run 29, 036d15f (runs/engine_grid.rst) |
 | engine electrical at global route | within Liberty and SDC limits | 462 pins over the slew limit, now 320 ps on every pin with the tiles' pins included (worst 516 ps; 128 tile pins) | run 29, 036d15f |
 | engine floorplan check on the new grid | pass | pass, with macros_legal (SRAMs at multiples of 2.16 um) | run 28, `make engine-floorplan-check` |
