@@ -27,13 +27,14 @@ xcheck:
 	grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 	! grep -q 'XCHECK FAIL' $(XCHECK_DIR)/xcheck.log
 
-# The result FIFO's fill count loses its reset, so res_valid must come out unknown
+# The output register's valid flag loses its reset (the first of its two
+# clearing lines, the one in the reset branch), so res_valid must come out unknown
 xcheck-fails:
 	@test -n "$(XCHECK_RTL)"
 	rm -rf $(XCHECK_BAD_DIR)
 	mkdir -p $(XCHECK_BAD_DIR)/rtl
 	cp $(XCHECK_RTL) $(XCHECK_BAD_DIR)/rtl/
-	sed -i "/fifo_count <= '0;/d" $(XCHECK_BAD_DIR)/rtl/lme_psum.sv
+	sed -i "0,/out_valid <= 1'b0;/{/out_valid <= 1'b0;/d}" $(XCHECK_BAD_DIR)/rtl/lme_psum.sv
 	test "$$(diff rtl/lme_psum.sv $(XCHECK_BAD_DIR)/rtl/lme_psum.sv | grep -c '^<')" -eq 1
 	$(call xcheck_run,$(XCHECK_BAD_DIR),$(addprefix $(XCHECK_BAD_DIR)/rtl/,$(notdir $(XCHECK_RTL))))
 	@grep -E '^(edges|XCHECK)' $(XCHECK_BAD_DIR)/xcheck.log | head -n 12
