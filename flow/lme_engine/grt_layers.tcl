@@ -25,8 +25,14 @@ set_global_routing_layer_adjustment M8 1.0
 # most violations on M4 and M2 (0.022 and 0.021) and then on M6 (0.011).
 # M4 and M6 had been given nearly in full (0.05 and 0.0), so they now hold
 # back part of their tracks for the detailed router.
+#
+# Run 37's route repair left 139 overflow, most of it on M3, and the table
+# broadcast nets detoured around it (setup -84.9 ps at global route, -190.6 ps
+# at sign-off in run 41). With M3 holding back 0.3 instead of 0.4, a probe of
+# the same stage ended its repair with 14 overflow (M3 8, M6 4, M5 1, M7 1),
+# setup +28.3 ps, hold +5.1 ps and no negative slack (runs/engine_run40.rst).
 set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0.1
