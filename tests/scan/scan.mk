@@ -6,6 +6,8 @@ SCAN_TILE_NETLIST ?= $(BUILD)/lme_tile/final.v
 SCAN_ENGINE_NETLIST ?= $(BUILD)/lme_engine/final.v
 SCAN_TILE_LOG ?= $(BUILD)/lme_tile/logs/stitch.log
 SCAN_ENGINE_LOG ?= $(BUILD)/lme_engine/logs/stitch.log
+SCAN_ENGINE_MOVE_LOG ?= $(BUILD)/lme_engine/logs/cts.log
+SCAN_ENGINE_STITCH_DB ?= $(BUILD)/lme_engine/stitch.odb
 SCAN_THREADS := 2
 SCAN_SEED ?= 1
 SCAN_TIMEOUT_S := 900
@@ -30,13 +32,16 @@ $(SCAN_DIR)/cells.v: tests/scan/cells.tcl flow/common/kit.tcl
 
 # Chain table in $(1)/chains.txt: top $(2), netlists $(3), the level's stitch
 # log $(4), the block's stitch log $(5) and block count $(6), chains $(7), kit
-# macros $(8). A broken chain is written to the table and judged by the shift.
+# macros $(8), the level's clock tree log with its chain tail moves $(9) and
+# its stitch checkpoint $(10). A broken chain is written to the table and
+# judged by the shift.
 define scan_trace
 	@rm -rf $(1)
 	@mkdir -p $(1)
-	@for file in $(3) $(4) $(5); do test -f $$file || { echo "SCAN FAIL: no $$file"; exit 1; }; done
+	@for file in $(3) $(4) $(5) $(9) $(10); do test -f $$file || { echo "SCAN FAIL: no $$file"; exit 1; }; done
 	@env MACROS='$(8)' SCAN_TOP=$(2) SCAN_NETLISTS='$(3)' SCAN_LOG=$(4) SCAN_BLOCK_LOG='$(5)' \
 	  SCAN_BLOCK_COUNT=$(6) SCAN_CHAINS=$(7) SCAN_TABLE=$(1)/chains.txt \
+	  SCAN_MOVE_LOG='$(9)' SCAN_STITCH_DB='$(10)' \
 	  openroad -no_init -no_splash -exit -threads $(SCAN_THREADS) tests/scan/trace_chains.tcl > $(1)/trace.log 2>&1; \
 	  status=$$?; grep -E '^(chain|scan flops|TRACE)' $(1)/trace.log > $(1)/trace.txt; \
 	  if [ $$status -ne 0 ] || grep -q '^TRACE FAIL' $(1)/trace.log || ! test -s $(1)/chains.txt; then \
@@ -79,7 +84,7 @@ scan-sim-tile: $(SCAN_DIR)/cells.v
 scan_engine_files := $(SCAN_ENGINE_NETLIST) $(SCAN_TILE_NETLIST)
 
 scan-sim-engine: $(SCAN_DIR)/cells.v
-	$(call scan_trace,$(SCAN_DIR)/lme_engine,lme_engine,$(scan_engine_files),$(SCAN_ENGINE_LOG),$(SCAN_TILE_LOG),8,40,$(SCAN_MACROS))
+	$(call scan_trace,$(SCAN_DIR)/lme_engine,lme_engine,$(scan_engine_files),$(SCAN_ENGINE_LOG),$(SCAN_TILE_LOG),8,40,$(SCAN_MACROS),$(SCAN_ENGINE_MOVE_LOG),$(SCAN_ENGINE_STITCH_DB))
 	$(call scan_shift,$(SCAN_DIR)/lme_engine,scan_engine_tb,verilator,$(scan_engine_files) $(SCAN_MACRO_MODELS))
 	$(call scan_verdict,$(SCAN_DIR)/lme_engine,scan_engine_tb,verilator)
 

@@ -4,7 +4,8 @@
 // runs clk and reg_clk at the shift period, shifts a stream of its own into every
 // chain and prints one line a chain and the verdict. A chain passes when it was
 // traced whole and its scan_out showed every bit of its stream, with the chain's
-// parity, exactly its stitched length of cycles later. With +four_state, as in
+// parity, exactly its expected length of cycles later. That length is the
+// stitched one with the clock tree stage's tail moves. With +four_state, as in
 // Icarus, scan_out must also be X for exactly that length from the start.
 
 module scan_shift_bench #(
@@ -43,7 +44,7 @@ module scan_shift_bench #(
   end
 
   // Chain table
-  int stitched [CHAINS];
+  int expected [CHAINS];
   int traced [CHAINS];
   logic invert [CHAINS];
   logic on_register_clock [CHAINS];
@@ -100,10 +101,10 @@ module scan_shift_bench #(
         stop_unread($sformatf("chain index %0d out of range or repeated", index));
       end
       if (length < 1) begin
-        stop_unread($sformatf("chain %0d has a stitched length of %0d", index, length));
+        stop_unread($sformatf("chain %0d has an expected length of %0d", index, length));
       end
       listed[index] = 1'b1;
-      stitched[index] = length;
+      expected[index] = length;
       traced[index] = flops;
       invert[index] = parity[0];
       on_register_clock[index] = select[0];
@@ -141,7 +142,7 @@ module scan_shift_bench #(
       .clock          (chain_clock),
       .run            (run),
       .seed           (32'(32'h9E3779B9 * (i + 1))),
-      .length         (stitched[i]),
+      .length         (expected[i]),
       .invert         (invert[i]),
       .cycles         (cycles),
       .scan_out       (scan_out[i]),
@@ -185,15 +186,15 @@ module scan_shift_bench #(
       if (mismatches[chain] != 0) begin
         from = $sformatf(" from cycle %0d", first_mismatch[chain]);
       end
-      pass = traced_whole[chain] && traced[chain] == stitched[chain] && mismatches[chain] == 0
-        && checked[chain] == cycles - stitched[chain] + 1 && (!four_state || unknown[chain] == stitched[chain]);
+      pass = traced_whole[chain] && traced[chain] == expected[chain] && mismatches[chain] == 0
+        && checked[chain] == cycles - expected[chain] + 1 && (!four_state || unknown[chain] == expected[chain]);
       verdict = "pass";
       if (!pass) begin
         verdict = "FAIL";
         failed++;
       end
       $display("chain %0d on %s: %0d flops, traced %0d, %s%s, %0d bits compared, %0d wrong%s: %s",
-        chain, clock_name, stitched[chain], traced[chain], phase, start,
+        chain, clock_name, expected[chain], traced[chain], phase, start,
         checked[chain], mismatches[chain], from, verdict);
     end
     $display("scan flops %0d, on chains %0d, cycles %0d", scan_flops, flops_on_chains, cycles);

@@ -1,4 +1,5 @@
 # Scan chains of a netlist, traced from each scan_out to its scan_in and held to the stitch logs
+# and to the tail moves of the clock tree stage
 # Usage: openroad -exit tests/scan/trace_chains.tcl, with the environment of tests/scan/scan.mk
 
 source flow/common/kit.tcl
@@ -56,6 +57,101 @@ dict for {index value} $expected {
   if {[lindex $value 0] ni {clk reg_clk}} {
     fail "chain $index on [lindex $value 0], which the testbench doesn't drive"
   }
+}
+
+# Tail moves as {chain {flop previous}}, where previous is empty for a tail
+# that stays. Lines are parsed as strictly as the stitch log's.
+proc read_move_log {path} {
+  if {![file readable $path]} {
+    fail "no clock tree log $path"
+  }
+  set moves [dict create]
+  set moved 0
+  set total ""
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {![string match "chain tail*" $line]} {
+      continue
+    }
+    if {[regexp {^chain tails moved: (\d+)$} $line -> total]} {
+      continue
+    }
+    if {[regexp {^chain tail scan_out\[(\d+)\]: (\S+) \([\d.]+ um from its port\) after (\S+) \([\d.]+ um\)$} $line \
+        -> index flop previous]} {
+      incr moved
+    } elseif {[regexp {^chain tail scan_out\[(\d+)\]: (\S+) stays, [\d.]+ um from its port$} $line -> index flop]} {
+      set previous ""
+    } else {
+      fail "unparsed line in $path: $line"
+    }
+    if {[dict exists $moves $index]} {
+      fail "two tail lines for chain $index in $path"
+    }
+    dict set moves $index [list $flop $previous]
+  }
+  close $file
+  if {$total eq "" || $total != $moved} {
+    fail "$moved tail moves in $path against a total of '$total'"
+  }
+  return $moves
+}
+
+# Chain that a flop was stitched on, back from its SI to a scan_in port
+proc stitched_chain {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "no $name in the stitch checkpoint"
+  }
+  set seen [dict create]
+  while {![dict exists $seen [$inst getName]]} {
+    dict set seen [$inst getName] 1
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} {
+      fail "[$inst getName] has no scan input in the stitch checkpoint"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+        return $index
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      fail "[$inst getName]'s scan input in the stitch checkpoint comes from no scan flop"
+    }
+    set inst [$driver getInst]
+  }
+  fail "the stitch checkpoint's chain through $name is a loop"
+}
+
+# The clock tree stage appends the flop nearest each top chain's scan_out to
+# that chain and takes it out of the chain it was stitched on, so both lengths
+# change. The stitch checkpoint tells which chain that was.
+set tails [dict create]
+set moved_in [dict create]
+if {$::env(SCAN_MOVE_LOG) ne ""} {
+  set tails [read_move_log $::env(SCAN_MOVE_LOG)]
+  if {![file readable $::env(SCAN_STITCH_DB)]} {
+    fail "no stitch checkpoint '$::env(SCAN_STITCH_DB)'"
+  }
+  set stitched_db [odb::dbDatabase_create]
+  odb::read_db $stitched_db $::env(SCAN_STITCH_DB)
+  set stitched_block [[$stitched_db getChip] getBlock]
+  dict for {index tail} $tails {
+    lassign $tail flop previous
+    if {![dict exists $expected $index]} {
+      fail "tail move onto chain $index, which no stitch log has"
+    }
+    if {$previous eq ""} {
+      continue
+    }
+    set donor [stitched_chain $stitched_block $flop]
+    if {![dict exists $expected $donor]} {
+      fail "$flop was stitched on chain $donor, which no stitch log has"
+    }
+    dict incr moved_in $index
+    dict incr moved_in $donor -1
+  }
+  odb::dbDatabase_destroy $stitched_db
 }
 
 # Netlist, flattened. Only connectivity is needed, so no Liberty is read.
@@ -138,6 +234,11 @@ set lines {}
 set faults 0
 foreach index [lsort -integer [dict keys $expected]] {
   lassign [dict get $expected $index] stitched_clock stitched_flops
+  set expected_flops $stitched_flops
+  if {[dict exists $moved_in $index]} {
+    incr expected_flops [dict get $moved_in $index]
+  }
+  set ends {}
   set port [$block findBTerm "scan_out\[$index\]"]
   set flops 0
   set inversions 0
@@ -175,6 +276,9 @@ foreach index [lsort -integer [dict keys $expected]] {
       }
       dict set on_chain [$inst getName] $index
       incr flops
+      if {$flops <= 2} {
+        lappend ends [string map {\\ {}} [$inst getName]]
+      }
       incr inversions
       lappend clocks [clock_root [[$inst findITerm CLK] getNet]]
       if {[regexp {^([^/]+)/} [$inst getName] -> hier]} {
@@ -195,8 +299,19 @@ foreach index [lsort -integer [dict keys $expected]] {
   if {$stop eq "" && $head ne "scan_in\[$index\]"} {
     set stop "ends at $head"
   }
-  if {$stop eq "" && $flops != $stitched_flops} {
-    set stop "$flops flops traced, $stitched_flops stitched"
+  if {$stop eq "" && $flops != $expected_flops} {
+    set stop "$flops flops traced, $expected_flops expected"
+  }
+  if {$stop eq "" && [dict exists $tails $index]} {
+    lassign [dict get $tails $index] flop previous
+    set tail [list $flop]
+    if {$previous ne ""} {
+      lappend tail $previous
+    }
+    set tail [lmap name $tail {string map {\\ {}} $name}]
+    if {[lrange $ends 0 [llength $tail]-1] ne $tail} {
+      set stop "ends in [join $ends { after }], the clock tree log in [join $tail { after }]"
+    }
   }
   if {$stop eq "" && $clocks ne [list $stitched_clock]} {
     set stop "clocks {$clocks}, stitched on $stitched_clock"
@@ -206,10 +321,11 @@ foreach index [lsort -integer [dict keys $expected]] {
     incr faults
   }
   set through [expr {[llength $blocks] ? " through [join $blocks {, }]" : ""}]
-  puts [format "chain %d on %s: %d flops stitched, %d traced%s, %s%s" $index $stitched_clock $stitched_flops \
-    $flops $through [expr {$inversions % 2 ? "inverting" : "in phase"}] [expr {$traced ? "" : ", broken: $stop"}]]
+  set moved [expr {$expected_flops == $stitched_flops ? "" : ", $expected_flops after the tail moves"}]
+  puts [format "chain %d on %s: %d flops stitched%s, %d traced%s, %s%s" $index $stitched_clock $stitched_flops \
+    $moved $flops $through [expr {$inversions % 2 ? "inverting" : "in phase"}] [expr {$traced ? "" : ", broken: $stop"}]]
   set clock_select [expr {$stitched_clock eq "reg_clk" ? 1 : 0}]
-  lappend lines "$index $stitched_flops $flops [expr {$inversions % 2}] $clock_select $traced"
+  lappend lines "$index $expected_flops $flops [expr {$inversions % 2}] $clock_select $traced"
 }
 
 # Every scan flop on a chain
