@@ -127,6 +127,38 @@ pass. The 32 chains through the tiles hold 731 flops each
    scan flops 35100, on chains 35100, cycles 3314
    SCAN PASS
 
+Chain tail moves (run 41)
+-------------------------
+
+Since run 29 the clock tree stage moves the flop nearest each top
+``scan_out`` port to the end of that port's chain (``chain_tails.tcl``), and
+logs each move in ``cts.log``. The trace still held every chain to the
+stitch log's length, so on run 41's routed netlist all seven top ``clk``
+chains failed. All seven moved flops had been stitched on chain 32, which
+came out six flops shorter, while chains 33 to 38 came out one longer::
+
+   chain 32 on clk: 1652 flops stitched, 1646 traced, ...
+   chain 38 on clk: 1653 flops stitched, 1654 traced, ... broken
+   chain 38 on clk: ... 856 wrong from cycle 1655: FAIL
+
+The trace now reads the move lines from the clock tree log (an unparsed
+line, or a count that disagrees with the logged total, ends in
+``TRACE FAIL``), finds each moved flop's original chain in the stitch
+checkpoint (``stitch.odb``), and expects the stitched length adjusted by the
+moves. It also checks that each chain ends with the logged flop after the
+logged old last flop. On run 41's netlists all 40 chains pass (three seeds,
+35,130 flops on chains). Each of these bad inputs still fails: a flop
+skipped on chain 38 (856 bits wrong from cycle 1,655), chain 38 one flop
+short in the stitch log, its move line removed (chains 32 and 38 fail), a
+wrong old last flop named, a garbled move line, and no stitch checkpoint.
+The tile targets pass as before.
+
+Note that the moved tails can stretch a chain's last hop. On chain 38 the
+old last flop now feeds a scan input about 500 um away. The simulation has
+no delays, so that hop is left to sign-off's shift mode. The comment in
+``chain_tails.tcl`` says that lengths change by one at most, which run 41
+shows is not so for the chain that gives up the flops.
+
 Not run
 -------
 
