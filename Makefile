@@ -235,7 +235,7 @@ route_script_lme_tile := flow/detail_route.tcl
 # whose own detailed route has not yet ended on the engine (runs/engine_run36.rst).
 ENGINE_ECO ?= 1
 route_script_lme_engine := $(if $(filter 0,$(ENGINE_ECO)),flow/lme_engine/no_eco.tcl, \
-  flow/lme_engine/eco.tcl flow/lme_engine/incremental.tcl flow/lme_engine/grt_layers.tcl \
+  flow/lme_engine/eco.tcl flow/lme_engine/eco_extract.tcl flow/lme_engine/incremental.tcl flow/lme_engine/grt_layers.tcl \
   flow/lme_engine/scan_enable.tcl flow/lme_engine/scan_hold.tcl \
   $(lme_engine_sdc) $(lme_engine_views))
 route_grep_lme_tile := 'Number of violations|antenna'
@@ -251,7 +251,11 @@ $(BUILD)/%/droute.odb: $(BUILD)/%/stamps/droute
 $(BUILD)/%/stamps/route: FORCE $(BUILD)/%/$$(route_input_$$*) $$(route_script_$$*) $(COMMON_TCL)
 	@$(backend_stamp)
 
+# The engine's ECO reads parasitics extracted in a session before its own
+route_extract_lme_engine := $(if $(filter 0,$(ENGINE_ECO)),,flow/lme_engine/eco_extract.tcl)
+
 $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route
+	@$(if $(route_extract_$*),$(call run_backend,$(route_extract_$*),route_extract,$(route_threads_$*)))
 	@$(call run_backend,$(firstword $(route_script_$*)),route,$(route_threads_$*))
 	@grep -E $(route_grep_$*) $(@D)/logs/route.log | tail -n 12
 

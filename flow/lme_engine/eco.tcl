@@ -26,11 +26,16 @@ source flow/common/open.tcl
 source flow/lme_engine/incremental.tcl
 set_thread_count $::env(ROUTE_THREADS)
 
+# The parasitics come from eco_extract.tcl, run before this in a session of
+# its own. Extracted in this session, the detailed route that follows counted
+# 2.5 million violations by 30% of its first iteration, however few nets the
+# ECO touched (413 or 133 delay cells), while the same route of a database
+# read with its SPEF from elsewhere stayed clean (runs/engine_run43.rst).
 read_db $build/droute.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 foreach corner {SS FF} {
-  write_spef $build/reports/eco_route_$corner.spef
+  if {![file readable $build/reports/eco_route_$corner.spef]} {
+    error "no extracted parasitics $build/reports/eco_route_$corner.spef"
+  }
 }
 
 read_corner_views {SS FF}
