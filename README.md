@@ -57,7 +57,9 @@ this version of the tools: in the router's own session and read back it stops wi
 alone crashes in the global router's callback (runs/engine_run37.rst). `make ... ENGINE_ECO=0` therefore
 takes the detailed route to fill without the ECO.
 
-The latest engine run is run 41 (commit aa2959c, runs/engine_run40.rst): run 37's global route (one repair round, 139 overflow) routed in detail with 0 violations and 0 antenna violations in 1 h 28 min, then fill, GDS, views and one whole `make signoff ENGINE_ECO=0 SIGNOFF_FLAGS=--record`. The tile passed again (SIGNOFF PASS, 27 passed). The engine ended in SIGNOFF FAIL with 23 checks passed: rtl, drc (331 of 1,653 windows), clocks and record passed on their own items and failed only on stale pending rows, which are now removed; slack, electrical and ir stay open in signoff/pending: setup -190.6 ps at SS on eight table broadcast pins of tiles 3 and 0, hold -22.2 ps at FF (126 endpoints), 98 pins over the slew limit on the same broadcast nets, and a static drop of 6.07% at the top. Of the project's own parts, the engine's scan shift run fails on chain 38, the four-state check's self-test no longer makes its bad input, flat timing shows the same hold misses, and the own IR check reads the same 6.07%. The engine's ECO (delay cells in front of each hold endpoint), which routed clean on the tile in 41 min, counted 2.5 million router violations at 30% of its first iteration on the engine and was stopped. A whole route after the repair hung in the router (run 40). A probe with M3 held back 0.3 in place of 0.4 left 14 overflow and read +28.3 ps and +5.1 ps after the repair (against 139 and -84.9 ps); it is the next route. The figures below come from the runs named, at the commit named (run numbers
+The latest engine run is run 43 (commit 6aa8dac, runs/engine_run43.rst): the global route again with M3 held back 0.3, which left 14 overflow after the route repair and read setup +28.3 ps (TNS 0) and hold +5.1 ps at the route's estimate, against run 37's 139 and -84.9 ps. It has not been routed in detail yet. Probes on run 41's detailed route found why the ECO's detailed route blew up: the parasitics were extracted in the ECO's own session, and the same ECO reading a SPEF written by another session counted 273 violations at 30% of its first iteration, against 2.5 million. The route stage now extracts in a session of its own (commit 1a81eca), not yet run through the whole stage. The scan shift test now expects the clock tree stage's chain tail moves, which made run 41's seven top `clk` chains fail (run 41's netlist now passes all 40 chains), and the four-state check's self-test makes its bad input again.
+
+The last engine sign-off run is run 41 (commit aa2959c, runs/engine_run40.rst): run 37's global route (one repair round, 139 overflow) routed in detail with 0 violations and 0 antenna violations in 1 h 28 min, then fill, GDS, views and one whole `make signoff ENGINE_ECO=0 SIGNOFF_FLAGS=--record`. The tile passed again (SIGNOFF PASS, 27 passed). The engine ended in SIGNOFF FAIL with 23 checks passed: rtl, drc (331 of 1,653 windows), clocks and record passed on their own items and failed only on stale pending rows, which are now removed; slack, electrical and ir stay open in signoff/pending: setup -190.6 ps at SS on eight table broadcast pins of tiles 3 and 0, hold -22.2 ps at FF (126 endpoints), 98 pins over the slew limit on the same broadcast nets, and a static drop of 6.07% at the top. Of the project's own parts, the engine's scan shift run fails on chain 38, the four-state check's self-test no longer makes its bad input, flat timing shows the same hold misses, and the own IR check reads the same 6.07%. The engine's ECO (delay cells in front of each hold endpoint), which routed clean on the tile in 41 min, counted 2.5 million router violations at 30% of its first iteration on the engine and was stopped. A whole route after the repair hung in the router (run 40). A probe with M3 held back 0.3 in place of 0.4 left 14 overflow and read +28.3 ps and +5.1 ps after the repair (against 139 and -84.9 ps); it is the next route. The figures below come from the runs named, at the commit named (run numbers
 refer to runs/runs.csv; CI means a `make ci` run from a clean clone).
 
 The RTL is frozen at commit 027767c: `rtl/` has not changed since, and a change from here on is an ECO
@@ -96,6 +98,8 @@ fault (the reset synchroniser at the far edge), mended in the floorplan with no 
 | engine slack at extraction, routed, before the ECO | at least 0 | setup +13.0 ps at SS (TNS 0), `u_code_in.chunk[5]`; hold -41.5 ps at FF (464 endpoints), code buffer entries' scan inputs | run 36, ca5d7c0 |
 | engine setup slack, SS, routed | at least 0 | -190.6 ps (TNS -585.7 ps, 8 of 36,549 endpoints), broadcast pins of tiles 3 and 0 | run 41 sign-off, aa2959c |
 | engine hold slack, FF, routed | at least 0 | -22.2 ps (126 endpoints), `g_buffer[3].entry_data[253]/SI` launched from the register tree; -34.0 ps at SS | run 41 sign-off, aa2959c |
+| engine global route after the route repair | no overflow, setup at least +50 ps | 14 overflow (M3 8, M6 4, M5 1, M7 1); setup +28.3 ps (TNS 0), hold +5.1 ps; 20 slew pins over 320 ps (worst 345.8 ps) | run 43, 6aa8dac (runs/engine_run43.rst) |
+| engine ECO's detailed route, first iteration | converges | 2,545,917 violations at 30% with the extraction in its own session; 273 at 30% reading a SPEF from another session (probe, stopped at the session's end) | probes on run 41's route, 1a81eca (runs/engine_run43.rst) |
 | engine timing ECO on the routed database | | setup -437.2 to -80.2 ps and hold -71.0 to -43.8 ps at extraction before rerouting; its detailed route stopped at 868,014 violations, not in the chain | run 27, 5bf1293 |
 | engine clock at ports | port registers within 46.9 ps of the mean | clocks check's items pass (16 of 17; the 17th was the stale pending row) | run 41 sign-off, aa2959c |
 | engine electrical | within Liberty and SDC limits | 98 pins over the slew limit at SS (worst 1.047 ns against 0.32 ns), 4 over the capacitance limit | run 41 sign-off, aa2959c |
@@ -104,8 +108,8 @@ fault (the reset synchroniser at the far edge), mended in the floorplan with no 
 | tile outline | 1.5:1, 52% start | 97.20 x 64.80 um, 51.9% | run 20, 4b177d9 |
 | engine outline | 2:1 | 561.60 x 280.80 um | run 22, 0179999 |
 | SLVT share | at most 28% a level | 1.17% tile (run 20); 1.27% engine routed, 672 of 52,968 cells (run 27) | runs 20 and 27 |
-| scan shift through every chain | pass | tile pass; engine routed netlist fails on chain 38 (856 of 1,670 bits wrong from cycle 1,655), not yet looked into (run 27 passed, 40 chains) | run 41, `make signoff`, aa2959c |
-| four-state reset check | no unknown control output | pass | `make -f tests/xcheck/xcheck.mk xcheck`, 027767c |
+| scan shift through every chain | pass | tile pass; engine routed netlist: all 40 chains pass (three seeds) once the test expects the clock tree stage's chain tail moves; run 41's own run failed on the seven top `clk` chains for that reason (runs/scan_shift.rst) | `make scan-sim-engine`'s commands on run 41's netlists, 9b58621 |
+| four-state reset check | no unknown control output | pass; its self-test's bad input (the output register's valid without reset) fails with `res_valid is x` | `make -f tests/xcheck/xcheck.mk xcheck xcheck-fails`, adec7e6 |
 | engine rtl check (register proof) | pass | items pass on the routed netlist (6 of 7; the 7th was the stale pending row) | run 41 sign-off, aa2959c |
 | engine mutants, second draw (`--seed 2`) | | 28 of 30, 20 of 20 with the one-cycle reset and codebook tests (18 of 20 before) | run `so_mut_seed2_after`, dcc2fe4 (runs/bench_mutants.rst) |
 | engine whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; rtl, drc, clocks and record failed only on stale pending rows (removed); slack, electrical and ir open | run 41, aa2959c (runs/engine_run40.rst) |
