@@ -87,7 +87,8 @@ detailed route                                 (stopped there)
 ECO as committed, but only scan inputs and     0 at 10%, 2,545,917 at 30%
 only HB1 cells (133 cells, 266 nets)
 the same ECO, reading the SPEF written by the  0 at 10%, 66 at 20%,
-previous probe instead of extracting           273 at 30%
+previous probe instead of extracting           273 at 30%, 845 at its end
+                                               (46 min)
 =============================================  ==========================
 
 The count hardly depended on the edit (2,546,065 for 413 cells, 2,545,917
@@ -99,8 +100,9 @@ detailed route. The route stage now runs ``eco_extract.tcl`` in a session of
 its own, which writes ``reports/eco_route_SS.spef`` and ``_FF.spef``, and
 ``eco.tcl`` reads them (and stops if either is missing). The exact change
 that the extraction makes to the database was not looked into. The third
-probe was still routing when this record was written; its end is in the
-next record.
+probe ended its first iteration with 845 violations (run 41's whole
+detailed route: 21,436) and was at 816 at 20% of its second when the
+session ended, so whether it converges is not yet known.
 
 The project's own checks
 ------------------------

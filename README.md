@@ -99,7 +99,7 @@ fault (the reset synchroniser at the far edge), mended in the floorplan with no 
 | engine setup slack, SS, routed | at least 0 | -190.6 ps (TNS -585.7 ps, 8 of 36,549 endpoints), broadcast pins of tiles 3 and 0 | run 41 sign-off, aa2959c |
 | engine hold slack, FF, routed | at least 0 | -22.2 ps (126 endpoints), `g_buffer[3].entry_data[253]/SI` launched from the register tree; -34.0 ps at SS | run 41 sign-off, aa2959c |
 | engine global route after the route repair | no overflow, setup at least +50 ps | 14 overflow (M3 8, M6 4, M5 1, M7 1); setup +28.3 ps (TNS 0), hold +5.1 ps; 20 slew pins over 320 ps (worst 345.8 ps) | run 43, 6aa8dac (runs/engine_run43.rst) |
-| engine ECO's detailed route, first iteration | converges | 2,545,917 violations at 30% with the extraction in its own session; 273 at 30% reading a SPEF from another session (probe, stopped at the session's end) | probes on run 41's route, 1a81eca (runs/engine_run43.rst) |
+| engine ECO's detailed route, first iteration | converges | 2,545,917 violations at 30% with the extraction in its own session; reading a SPEF from another session, 273 at 30% and 845 at the end of the first iteration (46 min on 6 threads), 816 at 20% of the second (probe, stopped at the session's end) | probes on run 41's route, 1a81eca (runs/engine_run43.rst) |
 | engine timing ECO on the routed database | | setup -437.2 to -80.2 ps and hold -71.0 to -43.8 ps at extraction before rerouting; its detailed route stopped at 868,014 violations, not in the chain | run 27, 5bf1293 |
 | engine clock at ports | port registers within 46.9 ps of the mean | clocks check's items pass (16 of 17; the 17th was the stale pending row) | run 41 sign-off, aa2959c |
 | engine electrical | within Liberty and SDC limits | 98 pins over the slew limit at SS (worst 1.047 ns against 0.32 ns), 4 over the capacitance limit | run 41 sign-off, aa2959c |
