@@ -235,7 +235,8 @@ route_script_lme_tile := flow/detail_route.tcl
 # whose own detailed route has not yet ended on the engine (runs/engine_run36.rst).
 ENGINE_ECO ?= 1
 route_script_lme_engine := $(if $(filter 0,$(ENGINE_ECO)),flow/lme_engine/no_eco.tcl, \
-  flow/lme_engine/eco.tcl flow/lme_engine/eco_extract.tcl flow/lme_engine/incremental.tcl flow/lme_engine/grt_layers.tcl \
+  flow/lme_engine/eco.tcl flow/lme_engine/eco_extract.tcl flow/lme_engine/incremental.tcl flow/lme_engine/eco_slew.tcl \
+  flow/lme_engine/grt_layers.tcl \
   flow/lme_engine/scan_enable.tcl flow/lme_engine/scan_hold.tcl \
   $(lme_engine_sdc) $(lme_engine_views))
 route_grep_lme_tile := 'Number of violations|antenna'

@@ -19,11 +19,19 @@
 # violations; 41 min on 4 threads) and moved setup by 0.3 ps
 # (runs/engine_run40.rst).
 #
-# Setup and slew are left as routed, and a delay cell goes only where the
-# endpoint's setup slack allows it (below).
+# A delay cell goes only where the endpoint's setup slack allows it (below).
+# Ahead of the hold cells, the input pins over 300 ps of slew at SS (20 ps
+# inside the SDC's 320 ps limit) get buffers halfway along their wires; after
+# them, weak drivers of slow nets and weak repeaters on paths within 20 ps of
+# missing setup get larger buffers, and the single tie cell's 64 loads get a
+# tie cell each (eco_slew.tcl). Run 49's detailed route read 140 pins over the
+# limit and -6.3 ps of setup at its extraction; a probe of these steps on it
+# read 0 pins over the limit (1 over 300 ps, at 306.4) and +10.2 ps, with the
+# changed nets estimated.
 
 source flow/common/open.tcl
 source flow/lme_engine/incremental.tcl
+source flow/lme_engine/eco_slew.tcl
 set_thread_count $::env(ROUTE_THREADS)
 
 # The parasitics come from eco_extract.tcl, run before this in a session of
@@ -95,6 +103,9 @@ report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_
 
 global_route -start_incremental -congestion_iterations 5 -allow_congestion -verbose
 
+# Slew first, so that the hold passes time the buffered nets
+eco_slew_repair 300.0
+
 # Delay cell for a hold miss of a given size (ps), smallest first
 proc delay_cell {miss} {
   if {$miss <= 10.0} {
@@ -162,6 +173,14 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 foreach cell {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L} {
   set_dont_use [get_lib_cells $cell]
 }
+
+# The larger buffers and the tie cells, after the last inserted cell
+eco_setup_upsize 20.0
+eco_slew_last
+report_check_types -max_slew -max_capacitance -violators -scenes SS > $build/reports/eco_slew_last.txt
+set channel [open $build/reports/eco_slew_last.txt]
+puts "eco: [regexp -all {\(VIOLATED\)} [read $channel]] pins over 300 ps of slew or over their capacitance at SS after the last step"
+close $channel
 puts "eco: $inserted delay cells; [dict size $skipped] endpoints left for setup:"
 dict for {name setup} $skipped {
   puts "eco:   $name setup slack $setup"
