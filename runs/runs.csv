@@ -48,3 +48,5 @@ run,level,stage reached,setup WNS ps,setup TNS ps,hold,overflow,DRC,cells,SLVT c
 47,lme_engine,"rebuilt from synthesis with the reset repairs (c384601) and M8 pairs at a sixth of the pitch; global route: first route 45 min, 0 overflow; after the route repair's incremental route broadcast nets detoured; not routed in detail",-145.9,-488.7,+3.0,9,not run,,,,engine_run46.rst
 48,lme_engine,"control: the same synthesis with the grid before 5729cce, to global route; not routed in detail",+15.2,0,-9.4,3,not run,,,,engine_run46.rst
 49,lme_engine,"the same synthesis with M8 pairs at a third of the pitch over the whole core (843fe24); global route, then detailed route (0 violations, 2 h 02 min on 14 threads); ECO and sign-off not run",+3.1,0,-7.2,0,0 (router),,,,engine_run46.rst
+50,lme_engine,"run 49's detailed route through the route stage's ECO (772e62b: 327 hold cells, 73 slew buffers, 51 larger buffers, 64 tie cells; its route 0 violations in one attempt), fill, GDS, views and a whole sign-off run (SIGNOFF FAIL, 26 passed; failed ir on a stale pending row, the drop 1.79% and 1.88%; open slack (hold only) and electrical, 12 slew pins)",+11.2,0,-4.6,0,0,61093,687,10246.2,engine_run50.rst
+51,lme_tile,"whole sign-off run again on run 46's layout, beside run 50's engine (SIGNOFF PASS, 27 passed, --record)",+23.2,0,+3.4,0,0,26007,304,3377.1,engine_run50.rst

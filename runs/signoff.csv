@@ -1,19 +1,19 @@
 name,figure,value
 lme_engine,bench_cycles,68690
 lme_engine,bench_layer_cycles,35442
-lme_engine,cell_area_um2,10199.2
+lme_engine,cell_area_um2,10246.2
 lme_engine,core_area_um2,155882
 lme_engine,die_area_um2,157697
-lme_engine,excepted_endpoints,896
+lme_engine,excepted_endpoints,900
 lme_engine,exceptions,18
-lme_engine,hold_slack_ns,-0.010922
+lme_engine,hold_slack_ns,-0.004609
 lme_engine,max_delays_ns,15.9375
 lme_engine,period_ns,0.9375
-lme_engine,power_mw,377.643
-lme_engine,setup_slack_ns,0.010291
-lme_engine,synth_cells,33850
-lme_engine,timed_endpoints,73506
-lme_engine,wire_length_um,2.10637e+06
+lme_engine,power_mw,377.075
+lme_engine,setup_slack_ns,0.011202
+lme_engine,synth_cells,33830
+lme_engine,timed_endpoints,73624
+lme_engine,wire_length_um,2.06756e+06
 lme_tile,bench_cycles,68665
 lme_tile,cell_area_um2,3377.08
 lme_tile,core_area_um2,5953.31
@@ -25,5 +25,5 @@ lme_tile,period_ns,0.9375
 lme_tile,power_mw,24.424
 lme_tile,setup_slack_ns,0.023185
 lme_tile,synth_cells,24063
-lme_tile,timed_endpoints,11882
+lme_tile,timed_endpoints,11938
 lme_tile,wire_length_um,226218
