@@ -58,7 +58,7 @@ SRAM.
 Outline and pins
 ----------------
 
-The macro is 561.60 x 280.80 um (run 22, the same outline in run 44). Signals route inside on M1 to M7, and
+The macro is 561.60 x 280.80 um (run 22, the same outline in run 50). Signals route inside on M1 to M7, and
 the supply grid uses M8 and M9. The chip should treat the whole outline as blocked from M1 to M9, apart
 from the M9 supply pins. The abstract's blockages by layer are listed by the release run's read-back.
 
@@ -96,7 +96,7 @@ half of the south edge. The pin counts by edge and layer are listed by the read-
 
 The supply pins are the vertical M9 straps, which run the height of the core in 52 pairs at a 10.8 um pitch.
 Each strap is 1.6 um wide, with 1.6 um between the VSS strap and the VDD strap east of it, and the first VSS
-strap is centred 4.0 um from the core's west edge (5.08 um from the macro's). Run 44 has the same straps.
+strap is centred 4.0 um from the core's west edge (5.08 um from the macro's), as in run 50's LEF view.
 Below them an M8 mesh of 0.576 um straps in pairs feeds the M7 straps over the tiles and the M5 straps of the
 SRAMs and the top's cells. The chip's grid must connect to every M9 strap.
 
@@ -165,7 +165,7 @@ the ports. The chip's side of each path must fit the budget, and the macro's sid
      - macro's setup slack at SS
    * - code stream in (``code_valid``, ``code_data``)
      - input delay 420 ps
-     - measured by the release run (hold -6.6 ps at FF on 21 paths into the code buffers, run 44)
+     - measured by the release run (hold -4.6 ps at FF on 2 paths into the code buffers, run 50)
    * - code ready out (``code_ready``)
      - output delay 470 ps
      - measured by the release run
@@ -185,7 +185,7 @@ the ports. The chip's side of each path must fit the budget, and the macro's sid
      - 375 ps in ``func``, 3.0 ns in ``shift``
      - measured by the release run
 
-Run 44's sign-off meets setup in every mode and corner (worst +10.3 ps at SS), but it reports the worst path
+Run 50's sign-off meets setup in every mode and corner (worst +11.2 ps at SS), but it reports the worst path
 of the whole level and not a figure for each port group. The read-back's black-box timing gives each group's
 slack from the release run's models. The tile's boundary, which is inside the macro and not the chip's
 concern, has its own budgets of 550 ps each way. The tile's read-back from its placed views gives each group's
@@ -195,7 +195,7 @@ Power
 -----
 
 The macro has one supply, VDD, and one ground, VSS. The workload at TT (the sustained 4,096 x 4,096 layer of
-the testbench) draws 377.6 mW (run 44), about 540 mA at 0.7 V. Each tile draws 24.42 mW at its own sign-off,
+the testbench) draws 377.1 mW (run 50), about 540 mA at 0.7 V. Each tile draws 24.42 mW at its own sign-off,
 on the workload of its own testbench (run 30). Each SRAM is counted at 5 mW, so the power is an estimate.
 
 The static IR-drop limit of 3% per rail is taken from the macro's M9 pins and is shared out inside the
@@ -213,12 +213,10 @@ whatever the chip's grid drops on the way to the M9 pins comes out of the chip's
      - 0.89% (run 20)
    * - top grid, VDD
      - 2.0%
-     - 5.97% in the table broadcast's repeaters beside the tiles' pin edges (run 44, on a grid with fewer M5
-       straps and M8 pairs). The present grid reads 1.67% in the flow's own drop stage on run 43's global
-       route.
+     - 1.79% (run 50)
    * - top grid, VSS
      - 2.0%
-     - 5.43% (run 44). The present grid reads 1.43% in the same stage.
+     - 1.88% (run 50)
 
 Reset
 -----
