@@ -9,7 +9,7 @@ place, supply, clock, reset and test the macro. Figures name the run in the tabl
 them. Where a figure depends on the engine's next routed run, the row says that the release run measures
 it.
 
-The engine is not signed off yet (the README's status table). Run 44 is the latest routed engine and is the
+The engine is not signed off yet (the README's status table). Run 50 is the latest routed engine and is the
 one quoted below, but its views are not a release.
 
 Views
@@ -134,16 +134,16 @@ ports).
      - engine
    * - insertion delay at SS
      - 182.1 ps (run 20)
-     - measured by the release run
-   * - skew, all registers
+     - ``clk`` 597.7 ps, ``reg_clk`` 144.3 ps (run 50)
+   * - skew at SS, all registers
      - 24.7 ps (run 20)
-     - measured by the release run
-   * - port registers from the mean, at most 46.9 ps
-     - 15.8 ps (run 20)
-     - measured by the release run
+     - ``clk`` 76.9 ps, ``reg_clk`` 8.4 ps (run 50)
+   * - port registers from the mean, worst corner, at most 46.9 ps (``reg_clk`` 250 ps)
+     - 15.8 ps at SS (run 20)
+     - ``clk`` 30.5 ps at FF, ``reg_clk`` 4.7 ps at SS (run 50)
    * - clock slew at TT, at most 60 ps
      - 17.5 ps (run 20)
-     - measured by the release run
+     - 37.1 ps (run 50)
 
 In scan shift (``shift``) both clocks run at 100 MHz with ``scan_en`` held at 1, which opens every clock
 gate through its test enable. In functional operation the chip must hold ``scan_en`` at 0, and the
@@ -246,7 +246,7 @@ Scan
 ----
 
 Every register is a scan flop, and the chains never mix clocks. The 40 chains pass through the macro as
-follows (runs/scan_shift.rst, on run 27's netlist):
+follows (run 50's final netlist, traced and shifted by ``make scan-sim-engine``):
 
 .. list-table::
    :header-rows: 1
@@ -261,16 +261,16 @@ follows (runs/scan_shift.rst, on run 27's netlist):
      - ``scan_in[31:0]``, ``scan_out[31:0]``, above or below the tile
    * - 32 to 38, the top's own
      - ``clk``
-     - 1,648 or 1,649
+     - 1,646 (chain 32), 1,653 (chain 35), 1,654 (chains 33, 34 and 36 to 38)
      - ``scan_in[38:32]``, ``scan_out[38:32]``, west edge
    * - 39, the top's register domain
      - ``reg_clk``
      - 169
      - ``scan_in[39]``, ``scan_out[39]``, west edge
 
-There are 35,100 scan flops in all. The scan flops have only an inverted output, so data inverts at every
+There are 35,130 scan flops in all. The scan flops have only an inverted output, so data inverts at every
 flop and a chain with an odd length delivers its input inverted. The chip's scan controller shifts with
-``scan_en`` at 1 and both clocks at 100 MHz. The longest chain needs 1,649 shift cycles.
+``scan_en`` at 1 and both clocks at 100 MHz. The longest chains (1,654 flops) need 1,654 shift cycles.
 
 Read-back
 ---------
@@ -292,8 +292,8 @@ read-back that cannot run fails, and ``make handoff-fails`` shows each one faili
 Not run
 -------
 
-The engine's hand-off and its read-back have not been run, since no routed engine was built with the
-current scripts. Every engine figure above comes from the run named with it or from the specification, and
-the rows that say so wait for the release run. The delivered SDC holds the constraints that the views session
-read, with each port delay referred to the register nearest the mean clock arrival. It
-has not been read in a chip-level session. No chip-level IR-drop analysis has been run.
+The engine's hand-off and its read-back have not been run. Every engine figure above comes from the run
+named with it or from the specification, and the rows that say so wait for the release run. The delivered
+SDC holds the constraints that the views session read, with each port delay referred to the register nearest
+the mean clock arrival. It has not been read in a chip-level session. No chip-level IR-drop analysis has been
+run.

@@ -1,5 +1,5 @@
 Run 50: the engine's route stage ECO on run 49, fill, GDS, views and sign-off
-============================================================================
+=============================================================================
 
 Run 50 takes run 49's detailed route (commit 843fe24's layout scripts, 0
 router violations, runs/engine_run46.rst) through the route stage's ECO,
@@ -143,7 +143,7 @@ ir                     1.79% on VDD (12.5 mV), 1.88% on VSS (13.2 mV)
                        before stood with nothing under it
 drc, lvs, routing      pass (0 DRC violations, 0 router markers)
 clocks                 pass: latency 597.7 ps at SS, skew 76.9 ps, clock
-                       slew 37.1 ps, port skew 30.5 ps
+                       slew 37.1 ps, port skew 30.5 ps (per clock below)
 power                  377.08 mW at TT (clock 14.42 mW, SRAMs and tiles
                        283.92 mW, leakage 1.53 mW)
 every other check      pass (lock, size, design, structure, coverage,
@@ -151,6 +151,25 @@ every other check      pass (lock, size, design, structure, coverage,
                        crossings, placement, macros, parasitics, corners,
                        sdc, constrained, exceptions, levels, goals)
 =====================  ================================================
+
+The clocks by clock and corner, from the sign-off's timing tables
+(``timing/func/<corner>/sta.tsv``: the mean and the spread of the sink
+arrivals) and its clocks items (port registers from the mean, limits
+46.9 ps on ``clk`` and 250 ps on ``reg_clk``), in ps:
+
+===========  ======  ============  ====  ==============  ==========
+clock        corner  mean arrival  skew  port registers  clock slew
+===========  ======  ============  ====  ==============  ==========
+``clk``      SS      597.7         76.9  28.7
+``clk``      TT      451.0         65.4  29.5            37.1
+``clk``      FF      369.5         59.5  30.5
+``reg_clk``  SS      144.3         8.4   4.7
+``reg_clk``  TT      109.5         6.4   3.5
+``reg_clk``  FF      90.1          5.7   3.0
+===========  ======  ============  ====  ==============  ==========
+
+The clock slew is the TT figure over both clocks' 11,738 register clock
+pins.
 
 Sign-off chose ``u_psum.column_word[393]`` as the port budgets' reference
 register (its ``effective.sdc``), a third register after the ECO's and the
@@ -168,7 +187,22 @@ its verdict line still names ir as failed on it.
 
 The project's own parts: the scan shift simulations pass at both levels
 with their bad inputs failing (453 s), the four-state check passes (2 s),
-and flat timing (``make sta-flat``, 1,119 s) fails:
+and flat timing (``make sta-flat``, 1,119 s) fails. The engine's shift ran
+on this run's ``final.v`` with the tile's routed netlist, in Verilator; the
+32 chains through the tiles hold 731 flops each and chain 39 holds 169::
+
+   chain 32 on clk: 1646 flops, traced 1646, in phase, 1679 bits compared, 0 wrong: pass
+   chain 33 on clk: 1654 flops, traced 1654, in phase, 1671 bits compared, 0 wrong: pass
+   chain 34 on clk: 1654 flops, traced 1654, in phase, 1671 bits compared, 0 wrong: pass
+   chain 35 on clk: 1653 flops, traced 1653, inverting, 1672 bits compared, 0 wrong: pass
+   chain 36 on clk: 1654 flops, traced 1654, in phase, 1671 bits compared, 0 wrong: pass
+   chain 37 on clk: 1654 flops, traced 1654, in phase, 1671 bits compared, 0 wrong: pass
+   chain 38 on clk: 1654 flops, traced 1654, in phase, 1671 bits compared, 0 wrong: pass
+   chain 39 on reg_clk: 169 flops, traced 169, inverting, 3156 bits compared, 0 wrong: pass
+   scan flops 35130, on chains 35130, cycles 3324
+   SCAN PASS
+
+Flat timing:
 
 ==============================  ========  ===========  ==============
 check                           flat      tile views   flat - views
