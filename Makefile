@@ -236,6 +236,7 @@ route_script_lme_tile := flow/detail_route.tcl
 ENGINE_ECO ?= 1
 route_script_lme_engine := $(if $(filter 0,$(ENGINE_ECO)),flow/lme_engine/no_eco.tcl, \
   flow/lme_engine/eco.tcl flow/lme_engine/eco_extract.tcl flow/lme_engine/incremental.tcl flow/lme_engine/eco_slew.tcl \
+  flow/lme_engine/eco_check.tcl \
   flow/lme_engine/grt_layers.tcl \
   flow/lme_engine/scan_enable.tcl flow/lme_engine/scan_hold.tcl \
   $(lme_engine_sdc) $(lme_engine_views))
@@ -541,7 +542,8 @@ engine-early: $(BUILD)/lme_engine/scan.odb
 # Continuous integration
 #
 # Sign-off's quick groups, mutants and coverage at both levels, the ROWS = 6 bench, the
-# unit tests and the model's self-test run beside the tile's flow through detailed placement
+# unit tests, the engine ECO's slew repair and driver check on a small case (with its bad
+# input) and the model's self-test run beside the tile's flow through detailed placement
 # (its own checks and early sign-off after it) and the engine's synthesis,
 # floorplan check and early sign-off on its floorplan. Every part writes its log to
 # build/ci/PART.log and its time to build/ci/times.txt, and any failure fails
@@ -550,7 +552,7 @@ CI_DIR := $(BUILD)/ci
 CI_JOBS := 8
 SIGNOFF_CORES := 4
 ci_groups := lock,design,bench,mutants,coverage
-ci_parts := ci-tile-signoff ci-engine-signoff ci-rows6 ci-model ci-unit ci-tile-place ci-tile-check \
+ci_parts := ci-tile-signoff ci-engine-signoff ci-rows6 ci-model ci-unit ci-eco ci-tile-place ci-tile-check \
   ci-tile-early ci-tile-views ci-engine-synth ci-engine-floorplan ci-engine-early
 
 ci_part = start=$$(date +%s); \
@@ -582,6 +584,9 @@ ci-model:
 
 ci-unit:
 	@$(call ci_part,$@,$(ci_make) -f tests/unit/tile.mk unit)
+
+ci-eco:
+	@$(call ci_part,$@,$(ci_make) -f tests/eco/eco.mk eco-test eco-test-fails)
 
 ci-tile-place:
 	@$(call ci_part,$@,$(ci_make) tile-place)

@@ -32,6 +32,7 @@
 source flow/common/open.tcl
 source flow/lme_engine/incremental.tcl
 source flow/lme_engine/eco_slew.tcl
+source flow/lme_engine/eco_check.tcl
 set_thread_count $::env(ROUTE_THREADS)
 
 # The parasitics come from eco_extract.tcl, run before this in a session of
@@ -103,8 +104,11 @@ report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_
 
 global_route -start_incremental -congestion_iterations 5 -allow_congestion -verbose
 
-# Slew first, so that the hold passes time the buffered nets
+# Slew first, so that the hold passes time the buffered nets. Each step's
+# netlist is checked for nets with no driver or more than one (eco_check.tcl).
+eco_check_drivers "detailed route, before the ECO"
 eco_slew_repair 300.0
+eco_check_drivers "after the slew buffers"
 
 # Delay cell for a hold miss of a given size (ps), smallest first
 proc delay_cell {miss} {
@@ -177,6 +181,7 @@ foreach cell {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp6
 # The larger buffers and the tie cells, after the last inserted cell
 eco_setup_upsize 20.0
 eco_slew_last
+eco_check_drivers "after the hold cells, larger buffers and tie cells"
 report_check_types -max_slew -max_capacitance -violators -scenes SS > $build/reports/eco_slew_last.txt
 set channel [open $build/reports/eco_slew_last.txt]
 puts "eco: [regexp -all {\(VIOLATED\)} [read $channel]] pins over 300 ps of slew or over their capacitance at SS after the last step"

@@ -81,24 +81,46 @@ proc eco_pin_point {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Input pins over the given slew (ps) at SS, grouped by net: a dict of
-# net name -> list of pin names. The SDC's own limit is tightened to the
-# target for this listing only; the stage saves no constraints.
+# Pins over the given slew (ps) at SS, grouped by net. Returns a dict of
+# net name -> list of the net's input pins over (its loads); a net whose only
+# pin over is its driver's output maps to an empty list. The driving pins
+# over go to ::eco_slow_drivers (net name -> pin name) and the design's ports
+# over to ::eco_slow_ports, so that no driver is ever given to
+# insert_buffer as a load: a driver among the load pins moves onto the new
+# buffer's output net, which then has two drivers, and leaves the buffer's
+# input undriven. The SDC's own limit is tightened to the target for this
+# listing only; the stage saves no constraints.
 proc eco_slew_violators {target report} {
   set_max_transition $target [current_design]
   report_check_types -max_slew -violators -scenes SS > $report
   set by_net [dict create]
+  set ::eco_slow_drivers [dict create]
+  set ::eco_slow_ports {}
   set channel [open $report]
   set lines [split [read $channel] "\n"]
   close $channel
   foreach line $lines {
     if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> name limit slew slack]} {
-      set pin [get_pins $name]
+      set pin [get_pins -quiet $name]
       if {$pin eq ""} {
-        error "eco: slew report names $name, which is no pin of the design"
+        if {[get_ports -quiet $name] eq ""} {
+          error "eco: slew report names $name, which is no pin or port of the design"
+        }
+        lappend ::eco_slow_ports "$name ([get_property [get_ports $name] direction])"
+        continue
       }
       set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      dict lappend by_net [$net getName] $name
+      set direction [get_property $pin direction]
+      if {$direction eq "input"} {
+        dict lappend by_net [$net getName] $name
+      } elseif {$direction eq "output"} {
+        dict set ::eco_slow_drivers [$net getName] $name
+        if {![dict exists $by_net [$net getName]]} {
+          dict set by_net [$net getName] {}
+        }
+      } else {
+        error "eco: slew report names $name, a pin of direction $direction"
+      }
     } elseif {[regexp {VIOLATED} $line]} {
       error "eco: unread line of the slew report: $line"
     }
@@ -129,7 +151,8 @@ proc eco_slew_repair {target} {
   dict for {name names} $by_net {
     incr pins [llength $names]
   }
-  puts "eco: slew over $target ps at SS before repair: $pins pins on [dict size $by_net] nets"
+  puts "eco: slew over $target ps at SS before repair: $pins input pins on [dict size $by_net] nets,\
+    [dict size $::eco_slow_drivers] of the nets' drivers, [llength $::eco_slow_ports] ports"
 
   # Nets of tie cells are split last (eco_tie_repair)
   set ::eco_tie_ports {}
@@ -164,6 +187,10 @@ proc eco_slew_repair {target} {
       incr resized
       continue
     }
+    if {![llength $names]} {
+      lappend left "$name (only the driver's own pin [dict get $::eco_slow_drivers $name] over, on a $master)"
+      continue
+    }
     # The wire is slow: a buffer halfway to the slow loads, driving them alone
     lassign [eco_pin_point $driver_pin] x0 y0
     set sx 0.0
@@ -190,6 +217,12 @@ proc eco_slew_repair {target} {
     incr buffers
   }
   puts "eco: slew repair: $buffers buffers; $resized drivers to resize and [llength $::eco_tie_ports] tie nets to split in the last step"
+  dict for {name pin} $::eco_slow_drivers {
+    puts "eco:   driver over the target: $pin on $name (not a load of any inserted buffer)"
+  }
+  foreach port $::eco_slow_ports {
+    lappend left "port $port (no port is buffered here)"
+  }
   foreach item $left {
     puts "eco:   slew left on $item"
   }
@@ -199,7 +232,7 @@ proc eco_slew_repair {target} {
     incr pins [llength $names]
   }
   puts "eco: slew over $target ps at SS after repair (changed nets estimated, drivers not yet resized, tie nets not yet split):\
-    $pins pins on [dict size $after] nets"
+    $pins input pins on [dict size $after] nets, [dict size $::eco_slow_drivers] of the nets' drivers, [llength $::eco_slow_ports] ports"
 }
 
 # Weak repeaters on the paths that miss setup at SS, or meet it by less than

@@ -103,7 +103,8 @@ through `.ci/run`, is:
     make ci
 
 It runs sign-off's lock, design, bench, mutant and coverage checks at both levels, the bench at ROWS = 6,
-the model's self-test, the tile's flow through placement with its floorplan and scan checks, the engine's
+the model's self-test, the engine ECO's slew repair and driver check on a small case and on its bad input
+(`make -f tests/eco/eco.mk eco-test eco-test-fails`), the tile's flow through placement with its floorplan and scan checks, the engine's
 floorplan check, and `signoff run --early` on both levels. `make all` builds both levels through placement.
 `make signoff` rebuilds every level to GDS and its views, runs `signoff` on each level, and then the
 project's own scripts: the scan shift simulation (`make scan-sim-tile scan-sim-engine`), the four-state
