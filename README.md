@@ -15,6 +15,21 @@ The engine after its route stage's ECO in run 50 (runs/runs.csv; scripts/layout_
 
 ## Status
 
+The figures below are those of runs 46 (tile) and 50 (engine); run 50 took run 49's detailed route, whose
+earlier stages ran on 6 threads. A `make signoff` without settings runs them on the Makefile's defaults
+(4 threads to the repair stage, 8 in the global route). The tile built so (run 52) repeats run 46's
+final-stage figures, but the defaults make
+another engine layout: run 53 (runs/engine_run53.rst) left the global route with setup -95.9 ps at SS
+(`u_tile_3/lut_data[165]`) and an overflow of 1, where run 49 had +3.1 ps and 0, and its route stage's ECO
+read setup -205.5 ps before its own detailed route, where run 50's read +10.2 ps. That detailed route
+was stopped by the end of a session, so no sign-off figure of run 53 is known, and signoff/pending still
+holds run 50's. The route stage's ECO takes a slow net's driver as no load of the buffer that it
+inserts, and its driver check stops the stage on any net left with no driver or two (commit c5249d2;
+`make -f tests/eco/eco.mk eco-test eco-test-fails`, in CI). On run 53's detailed route the ECO of commit
+0d8cd0f stopped at that check on the eight nets that a clean `make signoff` of 0d8cd0f had reported
+(four slew buffers with undriven inputs and two drivers on their outputs); the ECO of c5249d2 passed it
+at all three points.
+
 Both levels were laid out with the repairs of commits c384601 (RTL) and c158a92 (shift SDC) and judged by
 a whole `signoff run` each in run 50 (commit 772e62b, runs/engine_run50.rst). The tile `lme_tile` is
 signed off: SIGNOFF PASS, 27 passed, on run 46's layout (run 51; run 46 itself: SIGNOFF PASS, 28 passed). The
@@ -80,6 +95,7 @@ records in runs/ hold the figures of earlier runs.
 | engine power, workload at TT | | 377.08 mW (clock 14.42 mW, SRAMs and tiles 283.92 mW, leakage 1.53 mW) | run 50, 772e62b |
 | engine detailed route of run 49's global route | 0 violations | 0 violations and 0 antenna violations after 15 iterations, 2 h 02 min on 14 threads, 2,064,123 um of wire | run 49, 843fe24 (runs/engine_run46.rst) |
 | engine route stage ECO | routes clean | 0 violations after 8 iterations (7,996 after the first), one attempt, 56 min on 14 threads; 515 cells added, resized or moved, 917 nets rerouted | run 50, 772e62b |
+| engine route stage ECO, driver check | one driver on every net with a load | pass at its three points on run 53's detailed route (the ECO of 0d8cd0f: 8 nets, 4 without a driver and 4 with two); small case and its bad input in CI | run 53, c5249d2 (runs/engine_run53.rst) |
 | engine global route | no overflow, setup at least +50 ps | 0 overflow; setup +3.1 ps (`code_ready`), hold -7.2 ps after the route repair | run 49, 843fe24 (runs/engine_run46.rst) |
 | engine flat timing across the levels | at least 0 | SS func setup -30.0 ps flat into the tiles (+21.9 ps against the tile's views), FF hold -2.7 ps flat (-4.5 ps against the views), func and shift | run 50's `make sta-flat`, 772e62b |
 | own checks of the routed levels | pass | pass at both levels: floorplan, pins, SLVT share, routing layers, and the drop's shares (top 1.88% of 2.0%, stacked 2.48% and 2.39% of 3%) | run 50's `make own-checks`, 772e62b |
@@ -128,7 +144,7 @@ and still runs and prints each item.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the engine's and the tile's testbenches, make targets and behavioural models of the SRAM macros |
 | model/ | the Python reference model |
-| tests/ | unit tests, directed cases written by the model, the four-state reset check |
+| tests/ | unit tests, directed cases written by the model, the four-state reset check, the test of the engine ECO's slew repair and driver check |
 | constraints/ | SDC for each level by mode, clock and interface |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | own checks of floorplan, pins, chains and SLVT share |
