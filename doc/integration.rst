@@ -58,7 +58,7 @@ SRAM.
 Outline and pins
 ----------------
 
-The macro is 561.60 x 280.80 um (run 22, the same outline in run 50). Signals route inside on M1 to M7, and
+The macro is 561.60 x 280.80 um (run 22, the same outline in run 53). Signals route inside on M1 to M7, and
 the supply grid uses M8 and M9. The chip should treat the whole outline as blocked from M1 to M9, apart
 from the M9 supply pins. The abstract's blockages by layer are listed by the release run's read-back.
 
@@ -96,7 +96,7 @@ half of the south edge. The pin counts by edge and layer are listed by the read-
 
 The supply pins are the vertical M9 straps, which run the height of the core in 52 pairs at a 10.8 um pitch.
 Each strap is 1.6 um wide, with 1.6 um between the VSS strap and the VDD strap east of it, and the first VSS
-strap is centred 4.0 um from the core's west edge (5.08 um from the macro's), as in run 50's LEF view.
+strap is centred 4.0 um from the core's west edge (5.08 um from the macro's), as in run 53's LEF view.
 Below them an M8 mesh of 0.576 um straps in pairs feeds the M7 straps over the tiles and the M5 straps of the
 SRAMs and the top's cells. The chip's grid must connect to every M9 strap.
 
@@ -134,16 +134,17 @@ ports).
      - engine
    * - insertion delay at SS
      - 182.1 ps (run 20)
-     - ``clk`` 597.7 ps, ``reg_clk`` 144.3 ps (run 50)
+     - ``clk`` 597.6 ps, ``reg_clk`` 144.6 ps (run 53, mean of the sinks)
    * - skew at SS, all registers
      - 24.7 ps (run 20)
-     - ``clk`` 76.9 ps, ``reg_clk`` 8.4 ps (run 50)
+     - ``clk`` 74.0 ps, ``reg_clk`` 9.2 ps (run 53)
    * - port registers from the mean, worst corner, at most 46.9 ps (``reg_clk`` 250 ps)
      - 15.8 ps at SS (run 20)
-     - ``clk`` 30.5 ps at FF, ``reg_clk`` 4.7 ps at SS (run 50)
+     - ``clk`` 30.5 ps at FF, ``reg_clk`` 4.7 ps at SS (run 50; run 53's sign-off passed this bound, and its
+       figure was not read out)
    * - clock slew at TT, at most 60 ps
      - 17.5 ps (run 20)
-     - 37.1 ps (run 50)
+     - 37.1 ps (run 50; run 53's sign-off passed this bound, and its figure was not read out)
 
 In scan shift (``shift``) both clocks run at 100 MHz with ``scan_en`` held at 1, which opens every clock
 gate through its test enable. In functional operation the chip must hold ``scan_en`` at 0, and the
@@ -165,7 +166,7 @@ the ports. The chip's side of each path must fit the budget, and the macro's sid
      - macro's setup slack at SS
    * - code stream in (``code_valid``, ``code_data``)
      - input delay 420 ps
-     - measured by the release run (hold -4.6 ps at FF on 2 paths into the code buffers, run 50)
+     - measured by the release run (hold +2.0 ps at FF into the code buffers, run 53)
    * - code ready out (``code_ready``)
      - output delay 470 ps
      - measured by the release run
@@ -185,8 +186,9 @@ the ports. The chip's side of each path must fit the budget, and the macro's sid
      - 375 ps in ``func``, 3.0 ns in ``shift``
      - measured by the release run
 
-Run 50's sign-off meets setup in every mode and corner (worst +11.2 ps at SS), but it reports the worst path
-of the whole level and not a figure for each port group. The read-back's black-box timing gives each group's
+Run 53's sign-off misses setup by 7.9 ps at SS on one path inside the macro, from the top's register
+``lut_data[1132]`` into ``u_tile_0``, and meets it on every other path, but it reports the worst path of the
+whole level and not a figure for each port group. The read-back's black-box timing gives each group's
 slack from the release run's models. The tile's boundary, which is inside the macro and not the chip's
 concern, has its own budgets of 550 ps each way. The tile's read-back from its placed views gives each group's
 slack there (Hand-off read-back, the tile's figures).
@@ -195,7 +197,7 @@ Power
 -----
 
 The macro has one supply, VDD, and one ground, VSS. The workload at TT (the sustained 4,096 x 4,096 layer of
-the testbench) draws 377.1 mW (run 50), about 540 mA at 0.7 V. Each tile draws 24.42 mW at its own sign-off,
+the testbench) draws 378.3 mW (run 53), about 540 mA at 0.7 V. Each tile draws 24.42 mW at its own sign-off,
 on the workload of its own testbench (run 30). Each SRAM is counted at 5 mW, so the power is an estimate.
 
 The static IR-drop limit of 3% per rail is taken from the macro's M9 pins and is shared out inside the
@@ -213,10 +215,10 @@ whatever the chip's grid drops on the way to the M9 pins comes out of the chip's
      - 0.89% (run 20)
    * - top grid, VDD
      - 2.0%
-     - 1.79% (run 50)
+     - 1.91% (run 53)
    * - top grid, VSS
      - 2.0%
-     - 1.88% (run 50)
+     - 1.86% (run 53)
 
 Reset
 -----
@@ -246,7 +248,8 @@ Scan
 ----
 
 Every register is a scan flop, and the chains never mix clocks. The 40 chains pass through the macro as
-follows (run 50's final netlist, traced and shifted by ``make scan-sim-engine``):
+follows (run 53's final netlist, traced and shifted by ``make scan-sim-engine``; run 50's had the same
+chains):
 
 .. list-table::
    :header-rows: 1

@@ -146,16 +146,111 @@ split; 17 pins over 300 ps of slew or their capacitance after the last
 step; 587 cells added, resized or moved and 1,051 nets routed again. Before
 its detailed route the ECO read setup -205.5 ps at SS
 (``u_tile_3/lut_data[165]``; then ``[211]`` -191.1 ps, ``[411]`` -60.4 ps
-and ``u_tile_0/lut_data[1133]`` -33.1 ps) and hold +5.0 ps. The ECO's
-detailed route was running when the session ended, and was stopped with it.
+and ``u_tile_0/lut_data[1133]`` -33.1 ps) and hold +5.0 ps.
+
+The ECO's detailed route
+------------------------
+
+The session that ran the above ended during the ECO's detailed route. The
+next ran ``make engine-gds engine-views`` again in the same clone and build
+folder, with no stage input changed; the route stage ran again from the
+detailed route and repeated the ECO's figures above line for line. Its
+detailed route (14 threads) took two attempts:
+
+- The first read 10,215 violations after its first iteration (32 min) and
+  1,086 after its second, then stopped in its third with DRT-1231 (a pin
+  without an access point) on ``u_psum.old_new[107]``'s SE pin, a net that
+  the ECO had not touched. The stage's retry (``ECO_ATTEMPTS``) named that
+  net in ``reports/eco_stopped_nets.txt`` and started the stage again.
+- The second took that net's wires off as well and routed to 0 violations
+  in 8 iterations (10,227, 1,084, 824, 77, 31, 23, 23 and 0) in 1 h 29 min,
+  with 0 antenna violations; 2,107,481 um of wire and 1,094,051 vias, peak
+  38.4 GB.
+
+The route stage took 2 h 51 min in all (04:26 to 07:17 UTC), fill, the
+final stage, GDS and the views 17 min more. The final stage's own report
+(``reports/final.summary``)::
+
+   SS setup WNS -9.1 ps, TNS -17.1 ps, hold WNS -13.2 ps
+   FF setup WNS 148.8 ps, TNS 0.0 ps, hold WNS 0.2 ps
+   cells 61180, SLVT 681, standard-cell area 10267.3 um2, utilization 6.6%
+
+Its SS setup misses are ``res_valid`` (-9.1 ps) and
+``u_tile_0/lut_data[1132]`` (-7.9 ps). The setup of -205.5 ps that the ECO
+read before its route came from its own estimate of the changed nets; the
+final stage and sign-off read the routed wires.
+
+Sign-off of both levels
+-----------------------
+
+Run in the clone at commit 05b792f (the same stage inputs as c5249d2), one
+part of ``make signoff`` at a time so that the tile's part could run beside
+the ECO's route: ``make signoff-lme_tile SIGNOFF_CORES=2
+SIGNOFF_FLAGS=--record`` during the route, then ``make signoff-build``,
+``make signoff-lme_engine SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` beside
+``make signoff-scan signoff-xcheck signoff-flat``, and last ``make
+signoff-checks``, which reads the engine's power. These are the commands
+that ``make signoff`` runs in turn.
+
+The tile, on run 52's layout: SIGNOFF PASS, 26 passed (not applicable:
+lock, frozen, macros, antenna, rebuilt, levels, faults, record), in 2,022 s.
+
+The engine: SIGNOFF OPEN (not signed off), 26 passed, open on slack and
+electrical, which signoff/pending lists (not applicable: lock, frozen,
+antenna, rebuilt, faults, record), in 8,762 s on 8 cores. DRC (3 of 3), LVS
+(7 of 7) and routing (6 of 6) pass; the static drop is 1.91% on VDD and
+1.86% on VSS (limit 2%); the workload draws 378.28 mW at TT.
+
+The checks that failed the clean ``make signoff`` of commit 0d8cd0f pass: structure (7 of 7), equiv (6 of 6), gatesim
+(24 of 24), power (4 of 4) and ir (2 of 2). Sign-off's slack, at each mode
+and corner (ps; worst endpoint):
+
+=====  ======  ================================  ===============================
+mode   corner  setup                             hold
+=====  ======  ================================  ===============================
+func   SS      -7.9 (``u_tile_0/lut_data[1132]``  +1.4 (``table_data[238]``)
+               from ``lut_data[1132]``; 1 of
+               36,549 endpoints)
+func   TT      +132.1 (``tile_code[897]`` SI     +5.1
+               from ``scan_in[37]``)
+func   FF      +172.3                            +2.0 (``u_code_in.g_buffer[4]``
+                                                 ``.entry_data[214]`` from
+                                                 ``code_data[598]``)
+shift  SS      +496.7                            +1.4
+shift  TT      +629.7                            +5.1
+shift  FF      +704.3                            +2.0
+=====  ======  ================================  ===============================
+
+Electrical: 23 pins over the 320 ps slew limit at SS, 19 at TT and 19 at
+FF, no capacitance miss. The worst are ``u_tile_2/lut_data[336]`` (711.6
+ps) and ``wire48783/A`` (699.6 ps), the input of the repeater that drives
+it; then ``wire48990/A`` (588.7 ps), seven BUFx2 loads of the BUFx3 net
+``_20291_`` (``_36369_/A`` and others, 364 to 431 ps), under the target at
+the ECO's extraction, as in run 50, tile ports and ``place*``
+repeaters. The ECO's slew repair enlarges a buffer whose own output is slow
+(over half its target) and puts no buffer on that buffer's wire; on
+``place28089`` and ``place28895``, each driving one long wire to a
+repeater, the larger buffer (BUFx8) left the wire over the target, and the
+ECO's last report already held them (``u_tile_2/lut_data[211]`` 1,044 ps,
+``u_tile_2/lut_data[336]`` 787 ps). Both misses stand in signoff/pending
+with these figures.
+
+The project's own parts: the scan shift simulations pass at both
+levels with their bad inputs failing (``signoff-scan``, 923 s), and so does
+the four-state check (``signoff-xcheck``); the own target checks pass
+(``signoff-checks``, run again once the engine's sign-off had written its
+report: the first try, during that run, failed for want of it), the drop's
+shares among them (top 1.91% of 2.0%, stacked 2.48% and 2.39% of 3%); flat
+timing (``signoff-flat``) fails, below.
 
 What is open
 ------------
 
-- The ECO's detailed route on run 53, fill, GDS, views and the sign-off of
-  both levels, so no sign-off figure of run 53 is known. Its setup before
-  the ECO's route, -205.5 ps at SS on four tile ports, is far from run 50's
-  (+10.2 ps at the same point), and the slack row of signoff/pending still
-  holds run 50's figures.
-- The engine's layout of record is run 50's; a `make signoff` without
-  settings makes run 53's.
+- Setup misses by 7.9 ps at SS on one tile port, and 23 pins break the slew
+  limit at SS; both are in signoff/pending. A second ECO round on the
+  routed database, with a buffer on each slow wire whose driver was already
+  enlarged, is the next step for both.
+- Flat timing across the levels (``make sta-flat``) fails at SS: -60.5 ps flat into the
+  tiles, -7.9 ps against the tile's views; hold passes flat (+2.3 ps at FF).
+- The Makefile's default thread counts make run 53's layout, not run 49's;
+  run 50's figures no longer come from a clean checkout.

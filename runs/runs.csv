@@ -50,5 +50,5 @@ run,level,stage reached,setup WNS ps,setup TNS ps,hold,overflow,DRC,cells,SLVT c
 49,lme_engine,"the same synthesis with M8 pairs at a third of the pitch over the whole core (843fe24); global route, then detailed route (0 violations, 2 h 02 min on 14 threads); ECO and sign-off not run",+3.1,0,-7.2,0,0 (router),,,,engine_run46.rst
 50,lme_engine,"run 49's detailed route through the route stage's ECO (772e62b: 327 hold cells, 73 slew buffers, 51 larger buffers, 64 tie cells; its route 0 violations in one attempt), fill, GDS, views and a whole sign-off run (SIGNOFF FAIL, 26 passed; failed ir on a stale pending row, the drop 1.79% and 1.88%; open slack (hold only) and electrical, 12 slew pins)",+11.2,0,-4.6,0,0,61093,687,10246.2,engine_run50.rst
 51,lme_tile,"whole sign-off run again on run 46's layout, beside run 50's engine (SIGNOFF PASS, 27 passed, --record)",+23.2,0,+3.4,0,0,26007,304,3377.1,engine_run50.rst
-52,lme_tile,"rebuilt from synthesis to GDS and views in a clean clone at the Makefile's default thread counts (THREADS=4), for run 53; the final stage's own figures, as run 46's; sign-off not run",+23.2,0,+2.3,0,0 (router),26007,304,3377.1,engine_run53.rst
-53,lme_engine,"rebuilt from synthesis at the Makefile's default thread counts (c5249d2): global route overflow 1, setup -95.9 ps; detailed route 0 violations (12 iterations, 2 h 20 min on 14 threads); route stage ECO with the driver check passing at its three points (the old slew repair stopped on the failed sign-off's eight nets); setup -205.5 ps before the ECO's own route, which the session's end stopped; sign-off not run; the slack columns are the detailed route's at its extraction",-278.7,-1202.0,-20.8,1,0 (router),,,,engine_run53.rst
+52,lme_tile,"rebuilt from synthesis to GDS and views in a clean clone at the Makefile's default thread counts (THREADS=4), for run 53; the final stage's own figures, as run 46's; whole sign-off run at 05b792f (SIGNOFF PASS, 26 passed, --record); sign-off's figures",+23.2,0,+3.4,0,0,26007,304,3377.1,engine_run53.rst
+53,lme_engine,"rebuilt from synthesis at the Makefile's default thread counts (c5249d2): global route overflow 1, setup -95.9 ps; detailed route 0 violations (12 iterations, 2 h 20 min on 14 threads); route stage ECO with the driver check passing at its three points (the old slew repair stopped on the failed sign-off's eight nets), its route 0 violations at the second attempt (8 iterations, 1 h 29 min; the first stopped with DRT-1231); fill, GDS, views and a whole sign-off run (SIGNOFF OPEN, 26 passed; open slack (setup -7.9 ps at SS on one tile port) and electrical (23 slew pins at SS); --record); sign-off's figures",-7.9,-7.9,+1.4,1,0,61180,681,10267.3,engine_run53.rst

@@ -1,19 +1,19 @@
 name,figure,value
 lme_engine,bench_cycles,68690
 lme_engine,bench_layer_cycles,35442
-lme_engine,cell_area_um2,10246.2
+lme_engine,cell_area_um2,10267.3
 lme_engine,core_area_um2,155882
 lme_engine,die_area_um2,157697
 lme_engine,excepted_endpoints,900
 lme_engine,exceptions,18
-lme_engine,hold_slack_ns,-0.004609
+lme_engine,hold_slack_ns,0.001366
 lme_engine,max_delays_ns,15.9375
 lme_engine,period_ns,0.9375
-lme_engine,power_mw,377.075
-lme_engine,setup_slack_ns,0.011202
+lme_engine,power_mw,378.28
+lme_engine,setup_slack_ns,-0.007945
 lme_engine,synth_cells,33830
 lme_engine,timed_endpoints,73624
-lme_engine,wire_length_um,2.06756e+06
+lme_engine,wire_length_um,2.10748e+06
 lme_tile,bench_cycles,68665
 lme_tile,cell_area_um2,3377.08
 lme_tile,core_area_um2,5953.31

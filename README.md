@@ -9,56 +9,49 @@ tables, sequences the layer and adds the partial sums. The design is described i
 [doc/interface.rst](doc/interface.rst), and what an integrator needs in
 [doc/integration.rst](doc/integration.rst).
 
-![engine layout](runs/engine_route50.png)
+![engine layout](runs/engine_route53.png)
 
-The engine after its route stage's ECO in run 50 (runs/runs.csv; scripts/layout_picture.tcl on `final.odb`): the eight tiles in two rows, the SRAM row between them, the supply grid and fill left out. The routed tile is in runs/tile_route.png (run 19).
+The engine after its route stage's ECO in run 53 (runs/runs.csv; `make engine-picture`, scripts/layout_picture.tcl on `final.odb`): the eight tiles in two rows, the SRAM row between them, the supply grid and fill left out. The routed tile is in runs/tile_route.png (run 19).
 
 ## Status
 
-The figures below are those of runs 46 (tile) and 50 (engine); run 50 took run 49's detailed route, whose
-earlier stages ran on 6 threads. A `make signoff` without settings runs them on the Makefile's defaults
-(4 threads to the repair stage, 8 in the global route). The tile built so (run 52) repeats run 46's
-final-stage figures, but the defaults make
-another engine layout: run 53 (runs/engine_run53.rst) left the global route with setup -95.9 ps at SS
-(`u_tile_3/lut_data[165]`) and an overflow of 1, where run 49 had +3.1 ps and 0, and its route stage's ECO
-read setup -205.5 ps before its own detailed route, where run 50's read +10.2 ps. That detailed route
-was stopped by the end of a session, so no sign-off figure of run 53 is known, and signoff/pending still
-holds run 50's. The route stage's ECO takes a slow net's driver as no load of the buffer that it
-inserts, and its driver check stops the stage on any net left with no driver or two (commit c5249d2;
-`make -f tests/eco/eco.mk eco-test eco-test-fails`, in CI). On run 53's detailed route the ECO of commit
-0d8cd0f stopped at that check on the eight nets that a clean `make signoff` of 0d8cd0f had reported
-(four slew buffers with undriven inputs and two drivers on their outputs); the ECO of c5249d2 passed it
-at all three points.
+The figures below are those of runs 52 (tile) and 53 (engine), which a `make signoff` from a clean checkout
+makes at the Makefile's default thread counts: 4 threads to the repair stage, 8 in the global route and 14
+in the detailed routes (runs/engine_run53.rst). Both were built and judged at commit c5249d2's stage inputs,
+by the parts of `make signoff` one at a time. The tile is signed off: SIGNOFF PASS, 26 passed, on run 52's
+layout, whose figures are run 46's. The engine `lme_engine` is not signed off: its whole run ended in SIGNOFF OPEN with 26 checks passed, open on slack and electrical, which signoff/pending lists. Setup misses
+by 7.9 ps at SS on one of 36,549 endpoints, the tile port `u_tile_0/lut_data[1132]`, and meets in every
+other mode and corner; hold meets in every mode and corner (+1.4 ps at SS, +2.0 ps at FF); 23 pins are over
+the 320 ps slew limit at SS (worst `u_tile_2/lut_data[336]` 711.6 ps), 19 at TT and 19 at FF. Both misses
+stand in signoff/pending with their figures. DRC and LVS pass, and the static drop is 1.91% on VDD and 1.86% on VSS (limit 2%).
+Of the project's own parts, the scan shift simulations and the four-state check pass; flat timing across
+both levels (`make sta-flat`) fails, at -60.5 ps of setup at SS into the tiles (-7.9 ps against the tile's
+views); and the own target checks pass, the drop's shares among them (the top's grid 1.91% against its 2.0%,
+stacked at the tiles' pins 2.48% on VDD and 2.39% on VSS against 3%).
 
-Both levels were laid out with the repairs of commits c384601 (RTL) and c158a92 (shift SDC) and judged by
-a whole `signoff run` each in run 50 (commit 772e62b, runs/engine_run50.rst). The tile `lme_tile` is
-signed off: SIGNOFF PASS, 27 passed, on run 46's layout (run 51; run 46 itself: SIGNOFF PASS, 28 passed). The
-engine `lme_engine` is not signed off: its whole run ended in SIGNOFF FAIL with 26 checks passed, open
-on slack and electrical, and failed on ir only because the pending row of the old grid's drop stood with
-nothing under it (removed since; `signoff run --only ir` then passed, 2 of 2, with the same 1.79% and 1.88%). Setup passes in every mode and corner (+11.2 ps at
-SS); hold misses by 4.6 ps at FF on one port path (`code_data[964]` into a code buffer entry's D pin, 2 of
-36,540 endpoints) and by 2.1 and 2.4 ps at SS and TT; 12 pins are over the 320 ps slew limit at SS (worst
-420.0 ps). Both misses stand in signoff/pending with their figures. DRC and LVS pass, and the static drop,
-now on the grid of commit 843fe24, is 1.79% on VDD and 1.88% on VSS (limit 2%). Of the project's own
-parts, the scan shift simulations and the four-state check pass; flat timing across both levels
-(`make sta-flat`) fails, at -30.0 ps of setup at SS into the tiles (+21.9 ps against the tile's views) and
--2.7 ps of hold at FF; and the own target checks pass, the drop's shares among them (the top's grid 1.88%
-against its 2.0%, stacked at the tiles' pins 2.48% on VDD and 2.39% on VSS against 3%).
+The route stage's ECO gives no slow net's driver to `insert_buffer` as a load, and its driver check stops
+the stage on any net with no driver or two (commit c5249d2; `make -f tests/eco/eco.mk eco-test
+eco-test-fails`, in CI). On run 53 it passed at its three points, and sign-off's structure (7 of 7), equiv
+(6 of 6), gatesim (24 of 24), power (4 of 4) and ir (2 of 2) pass.
 
-The engine's layout is run 49's detailed route (0 violations) with the route stage's ECO (commit 772e62b):
-327 hold delay cells, 73 buffers halfway along slow wires, 51 larger buffers for weak drivers and for weak
-repeaters on paths near setup, and one tie cell for each of the 64 loads that synthesis's single tie cell
-drove. The ECO read setup +10.2 ps, hold +5.0 ps and no pin over 320 ps before its own detailed route,
-which ended with 0 violations in 56 minutes on 14 threads. A probe of the routed result found seven of
-the slew pins on the net that feeds a buffer which the ECO had enlarged, and three more on nets whose
-drivers it enlarged where the wire, not the driver, is slow. The hold miss is a port path, and the ports' budgets count from a
-register that each timing session chooses anew at its own parasitics: the ECO, the final stage and sign-off
-each chose another. A second ECO round on the routed result is the next step (runs/engine_run50.rst).
+The engine's layout is run 53's detailed route (0 violations after 12 iterations, 2 h 20 min on 14
+threads) with the route stage's ECO: 315 hold delay cells, 121 buffers halfway along slow wires, 87 larger
+drivers and the tie net split. Its detailed route took two attempts: the first stopped in its third
+iteration with DRT-1231 on a net that the ECO had not touched, and the second, with that net's wires taken
+off too, ended with 0 violations after 8 iterations in 1 h 29 min. The ECO enlarges a buffer whose own
+output is slow and puts no buffer on its wire; 11 of the 17 pins that it left over its 300 ps target lie on
+such wires into `u_tile_2` and `u_tile_3`, and they are the worst slew pins at sign-off. A second ECO round
+on the routed result is the next step for both misses.
+
+Run 50 (runs/engine_run50.rst), on run 49's layout, whose stages before the detailed route ran on 6
+threads, met setup (+11.2 ps at SS) and missed hold by 4.6 ps at FF. The defaults do not make that layout:
+run 53's global route missed setup by 95.9 ps (`u_tile_3/lut_data[165]`) with an overflow of 1, where run
+49's had +3.1 ps and 0.
 
 The RTL was frozen at commit 027767c and changed once since, at commit c384601: the compute ports and the
 sequencer's take are gated by the reset synchroniser's output and their unit's own copy together, and the
 register interface decides `ABORTED` on the outstanding count after a done of the same cycle. The layout
-takes the change by a new run of the flow from synthesis (runs 47 to 50), not as an ECO, so `eco/` holds
+takes the change by new runs of the flow from synthesis (runs 47 to 53), not as an ECO, so `eco/` holds
 nothing. The engine's bench checks the first with one-, two- and three-edge resets while each port is open
 (in run `rst_compute`), and a unit test of the register interface (`make -f tests/unit/tile.mk unit-reg-if`)
 the second; both fail on the RTL before c384601. The shift-mode SDCs of both levels hold the scan flops'
@@ -75,35 +68,35 @@ records in runs/ hold the figures of earlier runs.
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels, own bench alone | CI, 9322996; tile with `lme_tile_tb`, run `so_tile_bench` |
 | mutants, engine | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20; second draw (`--seed 2`) 28 of 30, 20 of 20 | runs `so_final` and `so_mut_seed2_after`, dcc2fe4 (runs/bench_mutants.rst) |
 | mutants, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 with its own bench `lme_tile_tb`; second draw 30 of 30, 20 of 20 | runs `so_tile_bench` and `so_tile_bench_seed2` (runs/bench_mutants.rst) |
-| tile whole sign-off run, shift mode timing every register | SIGNOFF PASS | SIGNOFF PASS, 27 passed (`--record`; run 46: 28 passed), shift setup +5,976.7 ps, shift hold +3.4 ps | run 51 (in run 50's sign-off, on run 46's layout), 772e62b; run 46, c158a92 |
-| tile cells | about 22,000 | 24,063 synthesized, 26,007 routed | run 46, c158a92 (same as run 20) |
-| tile setup slack, SS | at least 0 | +23.2 ps (func), +5,976.7 ps (shift, every register timed) | run 46, c158a92 |
-| tile hold slack, FF | at least 0 | +3.4 ps (func and shift) | run 46, c158a92 |
+| tile whole sign-off run, shift mode timing every register | SIGNOFF PASS | SIGNOFF PASS, 26 passed (`--record`; run 46: 28 passed, run 51: 27), shift setup +5,976.7 ps, shift hold +3.4 ps | run 52 (0d8cd0f), its sign-off at 05b792f (runs/engine_run53.rst); run 46, c158a92 |
+| tile cells | about 22,000 | 24,063 synthesized, 26,007 routed | run 52, 0d8cd0f (the same as runs 20 and 46) |
+| tile setup slack, SS | at least 0 | +23.2 ps (func), +5,976.7 ps (shift, every register timed) | run 52's sign-off, 0d8cd0f (the same as run 46) |
+| tile hold slack, FF | at least 0 | +3.4 ps (func and shift) | run 52's sign-off, 0d8cd0f (the same as run 46) |
 | tile clock | latency, skew | 182 ps latency, 24.7 ps skew, 17.5 ps slew | run 20, 4b177d9 |
 | tile DRC, LVS, routing | clean | 0 DRC, LVS pass, 0 router violations | run 46, c158a92 |
 | tile power, workload at TT | | 24.42 mW (clock 4.48 mW) with the tile's own workload | run 46, c158a92 |
 | tile static IR drop | at most 1.0% | 0.89% (6.26 mV) with the tile's own workload | run 30, a662cd8 |
 | tile outline | 1.5:1, 52% start | 97.20 x 64.80 um, 51.9% | run 20, 4b177d9 |
-| engine whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; open slack (hold only) and electrical; failed ir on its stale pending row, the drop itself passing; with the row removed, `--only ir` passes (2 of 2, same drop) | run 50, 772e62b (runs/engine_run50.rst) |
-| engine setup slack, every mode and corner | at least 0 | +11.2 ps at SS, +95.6 ps at TT, +141.6 ps at FF (func); shift +498.0 ps at SS | run 50, 772e62b |
-| engine hold slack | at least 0 | -4.6 ps at FF (2 of 36,540 endpoints, 7.3 ps in all), -2.1 ps at SS, -2.4 ps at TT (1 each), all `code_data[964]` into `u_code_in.g_buffer[7].entry_data[196]`; the same in shift | run 50, 772e62b |
-| engine electrical | within Liberty and SDC limits | 12 pins over the 320 ps slew limit at SS (worst `_36236_/A` 420.0 ps), 9 at TT, 8 at FF; no capacitance miss | run 50, 772e62b |
-| engine static IR drop | at most 2.0% | 1.79% on VDD, 1.88% on VSS at 377 mW | run 50, 772e62b |
-| engine DRC, LVS, routing | clean | DRC pass (3 of 3), LVS pass (7 of 7); the router's checker 0 markers (routing 6 of 6) | run 50, 772e62b |
-| engine clocks, SDC, exceptions, crossings | pass | pass (clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, crossings 5 of 5) | run 50, 772e62b |
-| engine clock, SS | port registers within 46.9 ps of the mean | latency 597.7 ps (clk, SS), skew 76.9 ps, clock slew 37.1 ps at TT, port skew 30.5 ps; clocks check 16 of 16 | run 50, 772e62b |
-| engine power, workload at TT | | 377.08 mW (clock 14.42 mW, SRAMs and tiles 283.92 mW, leakage 1.53 mW) | run 50, 772e62b |
-| engine detailed route of run 49's global route | 0 violations | 0 violations and 0 antenna violations after 15 iterations, 2 h 02 min on 14 threads, 2,064,123 um of wire | run 49, 843fe24 (runs/engine_run46.rst) |
-| engine route stage ECO | routes clean | 0 violations after 8 iterations (7,996 after the first), one attempt, 56 min on 14 threads; 515 cells added, resized or moved, 917 nets rerouted | run 50, 772e62b |
-| engine route stage ECO, driver check | one driver on every net with a load | pass at its three points on run 53's detailed route (the ECO of 0d8cd0f: 8 nets, 4 without a driver and 4 with two); small case and its bad input in CI | run 53, c5249d2 (runs/engine_run53.rst) |
-| engine global route | no overflow, setup at least +50 ps | 0 overflow; setup +3.1 ps (`code_ready`), hold -7.2 ps after the route repair | run 49, 843fe24 (runs/engine_run46.rst) |
-| engine flat timing across the levels | at least 0 | SS func setup -30.0 ps flat into the tiles (+21.9 ps against the tile's views), FF hold -2.7 ps flat (-4.5 ps against the views), func and shift | run 50's `make sta-flat`, 772e62b |
-| own checks of the routed levels | pass | pass at both levels: floorplan, pins, SLVT share, routing layers, and the drop's shares (top 1.88% of 2.0%, stacked 2.48% and 2.39% of 3%) | run 50's `make own-checks`, 772e62b |
-| top cells | about 16,000 | 33,830 synthesized, 61,093 placed and routed (sign-off's counts) | run 50, 772e62b |
+| engine whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 26 passed; open slack (setup only) and electrical, both listed in signoff/pending | run 53, c5249d2 (runs/engine_run53.rst) |
+| engine setup slack, every mode and corner | at least 0 | -7.9 ps at SS (1 of 36,549 endpoints: `u_tile_0/lut_data[1132]` from `lut_data[1132]`), +132.1 ps at TT, +172.3 ps at FF (func); shift +496.7 ps at SS | run 53, c5249d2 |
+| engine hold slack | at least 0 | +1.4 ps at SS, +5.1 ps at TT, +2.0 ps at FF; the same in shift | run 53, c5249d2 |
+| engine electrical | within Liberty and SDC limits | 23 pins over the 320 ps slew limit at SS (worst `u_tile_2/lut_data[336]` 711.6 ps), 19 at TT, 19 at FF; no capacitance miss | run 53, c5249d2 |
+| engine static IR drop | at most 2.0% | 1.91% on VDD, 1.86% on VSS at 378 mW | run 53, c5249d2 |
+| engine DRC, LVS, routing | clean | DRC pass (3 of 3), LVS pass (7 of 7); the router's checker 0 markers (routing 6 of 6) | run 53, c5249d2 |
+| engine clocks, SDC, exceptions, crossings | pass | pass (clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, crossings 5 of 5) | run 53, c5249d2 |
+| engine clock, SS | port registers within 46.9 ps of the mean | latency 597.6 ps (clk at SS, mean of its 11,569 sinks), skew 74.0 ps; clocks check 16 of 16 (port skew and clock slew not read out for run 53; run 50's were 30.5 ps and 37.1 ps) | run 53, c5249d2 |
+| engine power, workload at TT | | 378.28 mW (its parts not read out for run 53; run 50: 377.08 mW, clock 14.42 mW) | run 53, c5249d2 |
+| engine detailed route | 0 violations | 0 violations and 0 antenna violations after 12 iterations, 2 h 20 min on 14 threads, 2,111,352 um of wire | run 53, c5249d2 |
+| engine route stage ECO | routes clean | 0 violations after 8 iterations (10,227 after the first) in 1 h 29 min on 14 threads, at the second attempt (the first stopped with DRT-1231 in its third iteration); 587 cells added, resized or moved, 1,052 nets rerouted | run 53, c5249d2 |
+| engine route stage ECO, driver check | one driver on every net with a load | pass at its three points on run 53's detailed route (the ECO of 0d8cd0f: 8 nets, 4 without a driver and 4 with two); structure, equiv and gatesim pass at sign-off; small case and its bad input in CI | run 53, c5249d2 (runs/engine_run53.rst) |
+| engine global route | no overflow, setup at least +50 ps | overflow 1 (M4); setup -95.9 ps (`u_tile_3/lut_data[165]`), hold -8.8 ps after the route repair | run 53, c5249d2 |
+| engine flat timing across the levels | at least 0 | SS func setup -60.5 ps flat into the tiles (-7.9 ps against the tile's views), FF hold +2.3 ps flat (+2.1 ps against the views), func and shift | run 53's `make sta-flat`, c5249d2 |
+| own checks of the routed levels | pass | pass at both levels: floorplan, pins, SLVT share, routing layers, and the drop's shares (top 1.91% of 2.0%, stacked 2.48% and 2.39% of 3%) | run 53's `make own-checks`, c5249d2 |
+| top cells | about 16,000 | 33,830 synthesized (sign-off's count), 61,180 placed and routed (the final stage's count) | run 53, c5249d2 |
 | engine outline | 2:1 | 561.60 x 280.80 um | run 22, 0179999 |
-| SLVT share | at most 28% a level | 1.17% tile (run 20); 687 of 61,093 cells, 1.12%, engine (run 50) | runs 20 and 50 |
-| scan shift through every chain | pass | pass at both levels, bad inputs fail (453 s) | run 50's `make signoff-scan`, 772e62b |
-| four-state reset check | no unknown control output | pass; its self-test's bad input fails | run 50's `make signoff-xcheck`, 772e62b |
+| SLVT share | at most 28% a level | 1.17% tile (run 20); 681 of 61,180 cells, 1.11%, engine (run 53) | runs 20 and 53 |
+| scan shift through every chain | pass | pass at both levels, bad inputs fail (923 s) | run 53's `make signoff-scan`, c5249d2 |
+| four-state reset check | no unknown control output | pass; its self-test's bad input fails | run 53's `make signoff-xcheck`, c5249d2 |
 
 The tile holds no SRAM. The engine's timing rests on the fakeram models, which have a single timing
 corner, so its figures are estimates. Cell counts against the plan's estimates are in runs/cell_count.rst;
